@@ -1,0 +1,292 @@
+Abancay-DPD interface
+=====================
+
+Abancay-DPD is the PAM4 transmit predistorter of one 800G lane. Every ``clk``
+cycle it accepts one word of 48 Gray-coded PAM4 symbols, corrects each symbol
+with a linear term, a second-order Volterra term and a pattern table, and drives
+48 offset-binary 8-bit DAC codes. An LMS engine adapts the coefficients from two
+loopback error samples per cycle. This page gives everything that is seen at the
+ports and registers, and is the reference that the testbench and the reference
+model (``model/dpd_model.py``) are written from.
+
+Clocks and resets
+-----------------
+
+=============  ======  ==========================================================
+Port           Dir     Description
+=============  ======  ==========================================================
+``clk``        in      Core clock, 1.107 GHz (903 ps).
+``rst_n``      in      Core reset, active low, asynchronous at the pin.
+``reg_clk``    in      Register-port clock, 125 MHz, asynchronous to ``clk``.
+``reg_rst_n``  in      Register-port reset, active low, asynchronous at the pin.
+=============  ======  ==========================================================
+
+Each reset is synchronized into its own domain by a two-flop synchronizer, and
+every flip-flop behind it uses a synchronous reset. ``rst_n`` is also
+synchronized into the ``reg_clk`` domain, so that the register port can see a
+core reset (see `Resets`_).
+
+Symbol input
+------------
+
+=================  ====  ======================================================
+Port               Dir   Description
+=================  ====  ======================================================
+``sym_data[95:0]`` in    48 Gray-coded symbols. Symbol ``i`` is
+                         ``sym_data[2i+1:2i]``, and symbol 0 is the earliest.
+``sym_valid``      in    The word on ``sym_data`` is valid.
+``sym_ready``      out   The block accepts words. Low while the core or any tile
+                         is in reset, high otherwise.
+=================  ====  ======================================================
+
+A word is accepted at a rising edge of ``clk`` where ``sym_valid`` and
+``sym_ready`` are both high. The pipeline never stalls: in every cycle without
+an accepted word the block enters a squelch word instead.
+
+The Gray code gives the level ``x`` and the level index ``l``:
+
+=========  =====  =====
+Gray code  ``x``  ``l``
+=========  =====  =====
+00         -3     0
+01         -1     1
+11         +1     2
+10         +3     3
+=========  =====  =====
+
+Symbols are numbered across words: symbol ``i`` of word ``N`` is ``n = 48N + i``.
+
+Correction
+----------
+
+For symbol ``n`` with level ``x[n]``, with every coefficient and table entry a
+signed 10-bit integer:
+
+- linear term ``L = sum over k = -3..3 of c[k] * x[n-k]``,
+- Volterra term ``V = sum over 0 <= i <= j < M of h[i][j] * x[n-i] * x[n-j]``,
+- table term ``T = t[16*l(n-1) + 4*l(n) + l(n+1)]``,
+- code ``= clamp((L + V + T + 2) >> 2, -128, 127) + 128``.
+
+``>>`` is an arithmetic shift (floor), so rounding is half up. ``M`` is the kernel
+memory, ``KERNEL_MEMORY`` in the package ``dpd_pkg``. It is 4 in this design, which
+gives ten Volterra terms. The sums are exact: no intermediate result is rounded
+or saturated.
+
+Squelch words
+~~~~~~~~~~~~~
+
+Every symbol of a squelch word has code 128. In the terms of a symbol of an
+accepted word, a symbol of a squelch word counts as level 0 in ``L`` and ``V``,
+and ``T`` is 0 when ``n-1`` or ``n+1`` lies in a squelch word. The words before
+the first accepted word after a reset are squelch words.
+
+DAC output
+----------
+
+===================  ====  ===================================================
+Port                 Dir   Description
+===================  ====  ===================================================
+``dac_code[383:0]``  out   Code of symbol ``i`` at ``dac_code[8i+7:8i]``.
+===================  ====  ===================================================
+
+The codes of the word accepted at rising edge ``c`` are driven from rising edge
+``c + 13`` until edge ``c + 14``. The latency is 13 cycles for every word,
+squelch words included. While the core is in reset and until the first word
+has passed the pipeline, every code is 128. Tile ``k`` drives codes ``6k`` to
+``6k+5``.
+
+Coefficient set
+---------------
+
+The set has ``7 + M(M+1)/2 + 64`` entries, 81 at ``M`` = 4. Entry ``e`` is:
+
+===================  ============================================================
+Entry                Coefficient
+===================  ============================================================
+0 to 6               ``c[e-3]``: entry 0 is ``c[-3]``, which multiplies ``x[n+3]``,
+                     and entry 3 is ``c[0]``.
+7 to 6 + M(M+1)/2    ``h[i][j]`` with ``i <= j``, in the order ``i`` major:
+                     (0,0), (0,1), (0,2), (0,3), (1,1), (1,2), (1,3), (2,2), (2,3),
+                     (3,3) at ``M`` = 4.
+the last 64          ``t[p]``, table entry ``p`` at entry ``7 + M(M+1)/2 + p``.
+===================  ============================================================
+
+After a core reset every entry is 0 except ``c[0]``, which is 128, so the codes
+of levels -3, -1, +1 and +3 are 32, 96, 160 and 224.
+
+The block keeps a master copy of the set in the top, and every tile keeps a
+shadow bank and an active bank. A coefficient write changes the master copy and
+the shadow banks. A commit marks one word, and every tile copies its shadow bank
+into its active bank as that word reaches it, so every code of the marked word
+and of every later word uses the new set, and no code uses a mixture.
+
+Register port
+-------------
+
+======================  ====  ==================================================
+Port                    Dir   Description
+======================  ====  ==================================================
+``reg_req``             in    Request, four-phase.
+``reg_we``              in    1 for a write, 0 for a read.
+``reg_addr[11:0]``      in    Word address.
+``reg_wdata[31:0]``     in    Write data.
+``reg_ack``             out   Acknowledge, four-phase.
+``reg_rdata[31:0]``     out   Read data, valid while ``reg_ack`` is high.
+======================  ====  ==================================================
+
+All six are timed on ``reg_clk``. A transfer starts when ``reg_req`` rises; the
+requester then holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack``
+is high. The port raises ``reg_ack`` when the access is done; the requester then
+lowers ``reg_req``, and the port lowers ``reg_ack``. A new request may start
+once ``reg_ack`` is low. With both clocks running and neither domain in reset,
+``reg_ack`` rises within 16 ``reg_clk`` cycles of ``reg_req`` (24 when the
+coefficient master holds a write back, see `Commit`_). Accesses take effect in
+the order of their requests.
+
+Register map
+~~~~~~~~~~~~
+
+Unlisted addresses read 0 and ignore writes. Fields not listed read 0.
+
+==============  ==========  ======  ===========  ===================================
+Address         Name        Access  Reset        Fields
+==============  ==========  ======  ===========  ===================================
+0x000           ID          RO      0x44504401   Block identifier.
+0x001           CTRL        RW      0            [0] ``LMS_ENABLE``.
+0x002           LMS_CFG     RW      0x00000008   [3:0] ``MU``, the update shift;
+                                                 [13:8] ``LOOP_DELAY`` in cycles.
+0x003           STATUS      RO/W1C  0x00000001   [0] ``LMS_IDLE`` (RO);
+                                                 [1] ``DROPPED`` (sticky, write 1 to
+                                                 clear); [2] ``COMMIT_BUSY`` (RO);
+                                                 [31:16] ``BLOCKS`` (RO), LMS blocks
+                                                 committed since reset, modulo 65536.
+0x004           COMMIT      WO      --           Writing 1 to [0] requests a commit.
+0x005           PARAM       RO      0x00005104   [3:0] ``M``; [15:8] entries in the
+                                                 set (81).
+0x100 + ``e``   COEF        RW      see above    [9:0] entry ``e`` as two's
+                                                 complement; a read returns it
+                                                 sign-extended to 32 bits. A write
+                                                 takes ``reg_wdata[9:0]``.
+==============  ==========  ======  ===========  ===================================
+
+Commit
+~~~~~~
+
+A write to COEF updates the master copy and sends the entry to every tile's
+shadow bank. A write of 1 to COMMIT marks the next word that the block enters
+after the write has been carried out in the core; that word is entered before
+``reg_ack`` rises. ``COMMIT_BUSY`` is high from the request until the marked
+word has been entered and the 10 cycles after it have passed. During those 10
+cycles no coefficient write leaves the top, so a COEF write is held back and
+acknowledged late rather than leaking into the committed set.
+
+LMS engine
+----------
+
+The engine adapts every entry of the set in blocks of 256 words. A block has
+three phases:
+
+1. Capture. The block takes 256 consecutive words as the block enters them
+   (accepted or squelch), with each word's valid bit. With ``LOOP_DELAY`` = ``D``,
+   the error pair presented on ``lb_err`` and ``lb_valid`` in the cycle ``D``
+   cycles after a word's cycle belongs to that word. The 64 table sums are
+   cleared during the capture.
+2. Walk. For each captured word that was accepted and whose ``lb_valid`` was 1,
+   sample 0 (``lb_err[7:0]``) is the error of symbol 12 of the word and sample 1
+   (``lb_err[15:8]``) that of symbol 36. Each sample's window, from ``x[n-3]``
+   (``x[n-M+1]`` when ``M`` is 5) to ``x[n+3]``, lies inside its word. With ``e`` the
+   signed 8-bit sample, the engine adds ``e * x[n-k]`` to the linear sum of
+   ``c[k]``, ``e * x[n-i] * x[n-j]`` to the sum of ``h[i][j]``, and ``e`` to the table
+   sum of the pattern ``16*l(n-1) + 4*l(n) + l(n+1)``. Every sum starts the block at 0.
+3. Update. Each entry becomes ``sat10(c - ((S + r) >> MU))``, where ``S`` is its sum,
+   ``r`` is ``2^(MU-1)`` (0 when ``MU`` is 0), ``>>`` is arithmetic and ``sat10``
+   saturates to -512..511. The new entries are written to the master copy and sent
+   to the tiles in entry order, and the engine then commits as in `Commit`_.
+
+``MU`` and ``LOOP_DELAY`` are sampled when a block starts. A block starts in the
+first cycle in which ``LMS_ENABLE`` is 1 and the engine is idle, and again in the
+cycle after each commit while ``LMS_ENABLE`` stays 1. The engine is busy from the
+start of a block until that block has committed, even if ``LMS_ENABLE`` falls in
+between, and ``LMS_IDLE`` is its inverse. Capture takes ``256 + D`` cycles, the walk
+1,024 and the update about 100, so a block takes under 1,450 cycles.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+=====================================================  ===========================================
+Case                                                   Outcome
+=====================================================  ===========================================
+COEF write while the engine is busy                    Acknowledged and dropped; ``DROPPED`` is set.
+COMMIT write while the engine is busy                  Acknowledged and dropped; ``DROPPED`` is set,
+                                                       so the tiles never see a partly updated set.
+COEF read while the engine is busy                     Returns the master copy at the cycle the read
+                                                       is carried out: the old entry before the
+                                                       update reaches it, the new one after.
+CTRL write while the engine is busy                    Carried out; clearing ``LMS_ENABLE`` stops the
+                                                       engine after the block in progress commits.
+LMS_CFG write while the engine is busy                 Carried out; it applies from the next block.
+COEF write during the 10 cycles after a commit         Held back until they have passed, then
+                                                       carried out.
+COMMIT write while ``COMMIT_BUSY`` is high             Marks a word after the pending one; both
+                                                       commits take place.
+=====================================================  ===========================================
+
+Loopback errors
+---------------
+
+===================  ====  ====================================================
+Port                 Dir   Description
+===================  ====  ====================================================
+``lb_err[15:0]``     in    Two signed 8-bit error samples, sample 0 at [7:0].
+``lb_valid``         in    Both samples are valid.
+===================  ====  ====================================================
+
+Scan
+----
+
+=========================  ====  =============================================
+Port                       Dir   Description
+=========================  ====  =============================================
+``scan_en``                in    Shift enable; 0 in functional mode.
+``scan_in[18:0]``          in    Chain inputs.
+``scan_out[18:0]``         out   Chain outputs.
+=========================  ====  =============================================
+
+Chains ``2k`` and ``2k+1`` run through tile ``k``. Chains 16 and 17 hold the top's
+``clk`` flip-flops, and chain 18 its ``reg_clk`` flip-flops. The chains are
+stitched after synthesis, so in the RTL ``scan_out`` is 0. Every clock gate
+passes the clock while ``scan_en`` is 1.
+
+Resets
+------
+
+==============  =====================  ==================================================
+Reset           Minimum length         What it clears
+==============  =====================  ==================================================
+``rst_n``       40 ``clk`` cycles      Everything on ``clk``: the pipeline (every code
+                and 4 ``reg_clk``      becomes 128), the master copy and every tile's
+                cycles                 banks (reset set), CTRL, LMS_CFG, STATUS, the
+                                       capture and the LMS engine.
+``reg_rst_n``   4 ``reg_clk`` cycles   The ``reg_clk`` side of the register port.
+==============  =====================  ==================================================
+
+A core reset alone:
+
+- lowers ``sym_ready`` within 3 cycles of ``rst_n`` falling, and raises it
+  within 16 cycles of ``rst_n`` rising. The tiles leave reset one after another,
+  one cycle apart, and ``sym_ready`` rises only after the last.
+- never lets the register port acknowledge an access that the reset has wiped.
+  The port samples the core's answer, waits three ``reg_clk`` cycles, and if a
+  core reset has appeared by then it carries the access out again once the core
+  has left reset. A request made while the core is in reset waits for the
+  reset to end. A write whose answer was sampled more than three ``reg_clk``
+  cycles before the reset is acknowledged and then cleared by the reset like
+  any other state.
+
+A register-port reset alone lowers ``reg_ack`` and ``reg_rdata`` and abandons the
+transfer in progress. A write that had already reached the core is carried out
+once; one that had not is lost. Either outcome is allowed, so the requester must
+repeat the write after the reset. The core's registers and coefficients keep
+their values, and the datapath and the LMS engine go on.
+
+A request raised in the first cycle after a reset ends is carried out normally.
