@@ -29,15 +29,15 @@ core reset (see `Resets`_).
 Symbol input
 ------------
 
-=================  ====  ======================================================
-Port               Dir   Description
-=================  ====  ======================================================
-``sym_data[95:0]`` in    48 Gray-coded symbols. Symbol ``i`` is
-                         ``sym_data[2i+1:2i]``, and symbol 0 is the earliest.
-``sym_valid``      in    The word on ``sym_data`` is valid.
-``sym_ready``      out   The block accepts words. Low while the core or any tile
-                         is in reset, high otherwise.
-=================  ====  ======================================================
+==================  ====  ======================================================
+Port                Dir   Description
+==================  ====  ======================================================
+``sym_data[95:0]``  in    48 Gray-coded symbols. Symbol ``i`` is
+                          ``sym_data[2i+1:2i]``, and symbol 0 is the earliest.
+``sym_valid``       in    The word on ``sym_data`` is valid.
+``sym_ready``       out   The block accepts words. Low while the core or any tile
+                          is in reset, high otherwise.
+==================  ====  ======================================================
 
 A word is accepted at a rising edge of ``clk`` where ``sym_valid`` and
 ``sym_ready`` are both high. The pipeline never stalls: in every cycle without
@@ -160,7 +160,7 @@ Address         Name        Access  Reset        Fields
                                                  clear); [2] ``COMMIT_BUSY`` (RO);
                                                  [31:16] ``BLOCKS`` (RO), LMS blocks
                                                  committed since reset, modulo 65536.
-0x004           COMMIT      WO      --           Writing 1 to [0] requests a commit.
+0x004           COMMIT      WO      none         Writing 1 to [0] requests a commit.
 0x005           PARAM       RO      0x00005104   [3:0] ``M``; [15:8] entries in the
                                                  set (81).
 0x100 + ``e``   COEF        RW      see above    [9:0] entry ``e`` as two's
@@ -175,8 +175,9 @@ Commit
 A write to COEF updates the master copy and sends the entry to every tile's
 shadow bank. A write of 1 to COMMIT marks the next word that the block enters
 after the write has been carried out in the core; that word is entered before
-``reg_ack`` rises. ``COMMIT_BUSY`` is high from the request until the marked
-word has been entered and the 10 cycles after it have passed. During those 10
+``reg_ack`` rises. ``COMMIT_BUSY`` is high from the cycle in which the core takes
+the COMMIT write, or the engine requests its commit, until the marked word has
+been entered and the 10 cycles after it have passed. During those 10
 cycles no coefficient write leaves the top, so a COEF write is held back and
 acknowledged late rather than leaking into the committed set.
 
@@ -187,10 +188,10 @@ The engine adapts every entry of the set in blocks of 256 words. A block has
 three phases:
 
 1. Capture. The block takes 256 consecutive words as the block enters them
-   (accepted or squelch), with each word's valid bit. With ``LOOP_DELAY`` = ``D``,
-   the error pair presented on ``lb_err`` and ``lb_valid`` in the cycle ``D``
-   cycles after a word's cycle belongs to that word. The 64 table sums are
-   cleared during the capture.
+   (accepted or squelch), with each word's valid bit. The first of them is
+   entered within 8 cycles after the block starts. With ``LOOP_DELAY`` = ``D``,
+   the error pair sampled at rising edge ``c + D`` belongs to the word entered at
+   edge ``c``. The 64 table sums are cleared during the capture.
 2. Walk. For each captured word that was accepted and whose ``lb_valid`` was 1,
    sample 0 (``lb_err[7:0]``) is the error of symbol 12 of the word and sample 1
    (``lb_err[15:8]``) that of symbol 36. Each sample's window, from ``x[n-3]``
@@ -279,9 +280,13 @@ A core reset alone:
   The port samples the core's answer, waits three ``reg_clk`` cycles, and if a
   core reset has appeared by then it carries the access out again once the core
   has left reset. A request made while the core is in reset waits for the
-  reset to end. A write whose answer was sampled more than three ``reg_clk``
-  cycles before the reset is acknowledged and then cleared by the reset like
-  any other state.
+  reset to end. The port learns of a core reset through a two-flop
+  synchronizer, so an access whose answer was sampled before the reset began
+  can still be acknowledged in the first three ``reg_clk`` cycles of the reset.
+  Such a write took effect before the reset and is then cleared like any other
+  state, and such a read returns the value from before the reset. A repeated
+  access is carried out once more after the reset, which leaves the same state
+  as carrying it out once.
 
 A register-port reset alone lowers ``reg_ack`` and ``reg_rdata`` and abandons the
 transfer in progress. A write that had already reached the core is carried out

@@ -1,0 +1,14 @@
+Abancay-DPD documents
+=====================
+
+Abancay-DPD is the PAM4 transmit predistorter of one lane of an 800G optical
+DSP, on ASAP7 at 1.107 GHz. Its documents are:
+
+- `Interface specification <interface.html>`_, the ports, registers and
+  timing seen from outside, which the testbench and the model follow.
+- `Plan <plan.html>`_, the levels, pipeline, floorplan, clock tree, budgets,
+  power grid and scan.
+- `Design review <design_review.html>`_, the faults found in the plan, their
+  fixes and the tests that cover them.
+- `Integration notes <integration.html>`_, the hand-off views and what the
+  chip must provide.

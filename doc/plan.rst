@@ -1,0 +1,516 @@
+Abancay-DPD plan
+================
+
+Abancay-DPD is the PAM4 transmit predistorter of one lane of an 800G optical
+DSP, built on ASAP7 for a 1.107 GHz core clock (903 ps). Each cycle it takes one
+word of 48 Gray-coded symbols from the FEC encoder and drives 48 offset-binary
+8-bit DAC codes to the transmitter. Each code is the rounded, saturated sum of a
+7-tap linear term, a second-order Volterra term and a 64-entry pattern table. An
+LMS engine adapts the coefficients in blocks from two loopback error samples per
+cycle. What is seen at the ports and registers is given in the Abancay-DPD
+interface specification, and this plan describes how the block is built to meet
+it.
+
+Levels and units
+----------------
+
+The block is hardened as two levels. Eight copies of one tile (``dpd_tile``)
+each correct six symbols of the word, and the top (``abancay_dpd``) holds the
+input, the adaptation and the register port. The tiles are instanced as
+``u_tile0`` to ``u_tile7``, west to east, all in orientation R0. The kernel
+memory ``M`` is the package parameter ``KERNEL_MEMORY``, set to 4 from trial
+synthesis (10 Volterra terms, 81 coefficient entries). The RTL accepts 3 to 5
+without change to throughput.
+
+======  ================  ================================  ======================================
+Level   Module            Sign-off configuration            Locked limits
+======  ================  ================================  ======================================
+tile    ``dpd_tile``      ``signoff/dpd_tile.toml``         ``signoff/dpd_tile.limits.toml``
+top     ``abancay_dpd``   ``signoff/abancay_dpd.toml``      ``signoff/abancay_dpd.limits.toml``
+======  ================  ================================  ======================================
+
+Top units
+~~~~~~~~~
+
+======================  =============================  ==========================================================
+Unit                    Module                         Contents
+======================  =============================  ==========================================================
+Feeder                  ``dpd_feeder``                 Input register, squelch, commit marker, pre-skew, tile 0's
+                                                       previous symbols, the tail, ``sym_ready``
+Capture                 ``dpd_capture``                256 words into the 256x64 and a 256x32 SRAM, error pairs
+                                                       and valid bits into the second 256x32, loop delay
+LMS engine              ``dpd_lms``                    Walk, sums (table sums in the 64x28 SRAM), update
+Coefficient master      ``dpd_coef_master``            Master copy of the set, write chain, commit timing
+Register port           ``dpd_regport``,               Four-phase port on ``reg_clk``, crossing into ``clk``,
+                        ``dpd_regfile``                control and status registers
+Resets                  ``dpd_reset_sync``             Reset synchronizers, start of the tile reset chain
+Wrappers                ``dpd_sram_256x64``,           Kit macros ``fakeram_256x64``, ``fakeram7_256x32``,
+                        ``dpd_sram_256x32``,           ``fakeram7_64x28``, the ICG cell ``ICGx1_ASAP7_75t_L``
+                        ``dpd_sram_64x28``,            and the two-flop synchronizer
+                        ``dpd_clock_gate``,
+                        ``dpd_sync``
+======================  =============================  ==========================================================
+
+Tile units
+~~~~~~~~~~
+
+======================  =====================  ===================================================================
+Unit                    Module                 Contents
+======================  =====================  ===================================================================
+Feedthrough             ``dpd_tile_ft``        Bus register, rotation by one slot, boundary symbols in both
+                                               directions, alignment of the own slot with them
+Coefficient bank        ``dpd_coef_bank``      Write-chain register, shadow and active banks, commit load
+Lane (six copies)       ``dpd_lane``           Term selection, compression, final add, rounding, saturation
+                                               and the output register of one symbol
+======================  =====================  ===================================================================
+
+Sizes
+~~~~~
+
+The requirements plan about 26,000 cells a tile and about 12,000 in the top,
+220,000 in all with eight tiles. The locked limits give the planned counts as
+52,000 and 24,000 cells, twice these figures, and the floorplan below is sized
+from the requirements' figures. At 0.12 um\ :sup:`2` a cell, a tile holds about
+3,120 um\ :sup:`2` of cells and the top about 1,440 um\ :sup:`2`.
+
+Clocks and modes
+----------------
+
+=============  =============  ===============================  ==============
+Clock          Port           Mode ``func``                    Mode ``shift``
+=============  =============  ===============================  ==============
+``clk``        ``clk``        903 ps                           10 ns
+``reg_clk``    ``reg_clk``    8 ns, asynchronous to ``clk``    10 ns
+=============  =============  ===============================  ==============
+
+Both clocks have 27 ps of setup and 8 ps of hold uncertainty. Mode ``func``
+holds ``scan_en`` at 0 and mode ``shift`` holds it at 1. The tile has only
+``clk``. The ``reg_clk`` flip-flops have a scan chain of their own, so no clock
+mux is needed in shift. The crossings between ``clk`` and ``reg_clk`` and the
+asynchronous reset inputs are bounded by a ``set_max_delay`` of at most 903 ps,
+with hold not checked, and the constraints give the reason for each.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each is synchronized
+into its own domain by a two-flop synchronizer (``dpd_sync``), and ``rst_n`` is
+also synchronized into ``reg_clk`` so that the register port can see a core
+reset. The flip-flops behind a synchronizer use a synchronous reset, because
+the ASAP7 scan flops have no asynchronous one.
+
+The core reset reaches the tiles through a registered chain. One register after
+the core synchronizer drives ``west_rst_in`` of tile 0, and each tile registers
+it once, uses that register as the reset of all its other flops and passes it
+east on ``east_rst_out``. Tile 7 therefore enters and leaves reset 8 cycles
+after tile 0. The feeder keeps its own 8-stage copy of the chain, so that
+``sym_ready`` rises only after the last tile has left reset without a wire back
+from tile 7.
+
+A clock gate's enable includes the synchronous reset of its register group,
+so a gated group (both coefficient banks, for example) is reset like any other
+register.
+
+Reset timing
+~~~~~~~~~~~~
+
+A falling ``rst_n`` takes 2 ``clk`` edges to pass the synchronizer, so
+``sym_ready`` (one register later) is low at the third edge. The start register
+and the eight tile registers take 9 more edges, and the flops of tile 7 are
+reset at the edge after that, so the whole core is in reset 12 edges after the
+pin falls. On release, the synchronizer, the start register, the 8-stage copy
+and the ``sym_ready`` register take 2 + 1 + 8 + 1 = 12 edges. The interface
+allows 16, which leaves room for a first sample that the synchronizer misses.
+
+The register port must also see a core reset through its own synchronizer on
+``reg_clk``. A pulse of 4 ``reg_clk`` periods (32 ns) is sampled at least three
+times away from its edges whatever its phase, so the port cannot miss it. That is
+35.4 ``clk`` cycles, so the minimum length of ``rst_n`` is rounded up to 40
+``clk`` cycles (36.1 ns), which covers both the 12 cycles of the core and the 4
+``reg_clk`` cycles of the port. The minimum length of ``reg_rst_n`` is 4
+``reg_clk`` cycles: two for the synchronizer, one to reset the port's registers
+and one for the unknown phase of the pin.
+
+================  ==================================  =====================================
+Reset             Minimum length                      Derived from
+================  ==================================  =====================================
+``rst_n``         40 ``clk`` cycles (36.1 ns)         4 ``reg_clk`` cycles for the port,
+                                                      12 ``clk`` cycles for the tile chain
+``reg_rst_n``     4 ``reg_clk`` cycles (32 ns)        Synchronizer, port registers, phase
+================  ==================================  =====================================
+
+Datapath
+--------
+
+Symbol ``i`` of a word is ``sym_data[2i+1:2i]``, and symbol 0 is the earliest.
+Tile ``k`` computes the codes of symbols ``6k`` to ``6k+5``. Each lane needs the
+window ``x[n-3]`` to ``x[n+3]`` (from ``x[n-4]`` when ``M`` is 5), so a tile
+needs the last three symbols of the slice to its west (four at ``M`` = 5) and
+the first three of the slice to its east, each with its word valid bit. Lanes
+form products from levels only (``x`` is one of -3, -1, 0, +1, +3), so each term
+is a shift-and-add selection of a coefficient and no multiplier is built. The
+sums are exact and fit 18 signed bits.
+
+A cycle without an accepted word enters a squelch word, so the pipeline never
+stalls and the latency is constant. The word valid bit travels with each slot,
+with the boundary symbols and with the tail, so that a lane can treat a
+squelched neighbour as level 0 and its table term as 0.
+
+Feedthrough bus
+~~~~~~~~~~~~~~~
+
+The bus (``west_sym_in[118:0]``, ``east_sym_out[118:0]``) has eight 14-bit slots
+and a 7-bit tail.
+
+==========  ==================  ==============================================================
+Field       Bits                Contents
+==========  ==================  ==============================================================
+Slot ``s``  ``[14s+13:14s]``    Symbol ``j`` of the slice at ``[2j+1:2j]``, word valid at
+                                bit 12, commit marker at bit 13
+Tail        ``[118:112]``       Symbols 0 to 2 of the next word at ``[117:112]``, its valid
+                                bit at 118
+==========  ==================  ==============================================================
+
+A tile uses its slot 0 and drives east slot ``s`` from its own slot ``s+1``, and
+east slot 7 from its own slot 0. The tail passes through unchanged. The
+boundary bundles come straight from the feedthrough register.
+``east_prev_out`` carries the last symbols of slot 0 (oldest at ``[1:0]``, valid
+at bit ``2*PREV_SYMBOLS``) and ``west_next_out`` its first three (valid at bit
+6). Tile 0's previous symbols come from the feeder. Tile 7's next symbols come
+from its own tail output, which the top ties back to its ``east_next_in`` in the
+east channel.
+
+Pre-skew
+~~~~~~~~
+
+Slice ``k`` reaches tile ``k`` after ``k+1`` feedthrough hops, so the feeder
+holds slice ``k`` for ``8-k`` cycles after its input register. Slice ``k`` is
+then in tile 0 at edge ``9-k`` and in tile ``k`` at edge 9, which gives each tile
+its slice of word ``N`` at the same edge. The tail is taken from the input
+register without delay. When word ``N+1`` is in the input register (edge 1), its
+first three symbols enter tile 0 at edge 2 together with slice 7 of word ``N``
+and reach tile 7 at edge 9.
+
+Pipeline
+~~~~~~~~
+
+Edges are counted from the edge that accepts word ``N``.
+
+=========  ============  ====================================================================
+Edge       Where         What
+=========  ============  ====================================================================
+0          top           Input register, squelch and commit marker
+1 to 8     top           Pre-skew, slice ``k`` held for ``8-k`` cycles
+9          tile ``k``    Feedthrough register holds slice ``k`` of word ``N`` after ``k+1``
+                         hops
+10         tile          Boundary registers catch both neighbours' symbols, the own slot is
+                         delayed to match, and the active bank loads on a commit
+11         tile          Lane stage 1 reads the active bank, selects the terms and reduces
+                         them to partial sums
+12         tile          Lane stage 2 adds the partial sums
+13         tile          Lane stage 3 rounds, saturates and registers the code on
+                         ``dac_code``
+=========  ============  ====================================================================
+
+The latency is 13 cycles against the bound of 18. The eight hops and the commit
+load take fixed edges, so the 5 spare cycles can only go to the lane stages.
+Only stage 1 reads the active bank, because the bank may switch for word
+``N+1`` at edge 10 while word ``N`` is still in stages 2 and 3.
+
+Coefficient set and commit
+--------------------------
+
+The set has ``7 + M(M+1)/2 + 64`` signed 10-bit entries (81 at ``M`` = 4). The
+master copy is kept in the top. A write leaves the coefficient master as one
+chain word (valid at bit 17, entry at ``[16:10]``, data at ``[9:0]``) on
+``west_coef_in`` of tile 0. Each tile registers the word once, writes its shadow
+entry at the next edge and drives ``east_coef_out`` from the same register. A
+commit sets the marker on the next word entered, and each tile copies its whole
+shadow bank into its active bank at edge 10 of that word.
+
+A chain word that leaves the top at edge ``w`` is in tile ``k``'s chain register
+at edge ``w+k+1`` and in its shadow bank at edge ``w+k+2``. The load at edge 10
+copies the shadow bank as it stands after edge 9, so tile 7 needs
+``w + 9 <= 9``. The last write of a set must therefore leave the top no later
+than edge 0, the edge that accepts the committed word.
+
+Every tile loads at the same edge 10. A write that leaves at edge 10 or later
+reaches its first chain register, tile 0's, at edge 11 at the earliest, after
+every tile has loaded, and cannot leak into the committed set. The master
+therefore holds new writes back for 10 cycles after edge 0, while
+``COMMIT_BUSY`` stays high. This bound does not rely on the shadow stage, which
+alone would already protect writes that leave from edge 8 on.
+
+LMS engine
+----------
+
+The engine adapts the whole set in blocks of 256 words. It starts a block when
+``LMS_ENABLE`` is set and it is idle, samples ``MU`` and ``LOOP_DELAY`` (``D``)
+then, and is busy until the block has committed, even if ``LMS_ENABLE`` falls in
+between.
+
+=========  ===================  ==========================================================
+Phase      Cycles               Work
+=========  ===================  ==========================================================
+Capture    256 + ``D`` (at      256 words with their valid bits into the 256x64 and a
+           most 319)            256x32 SRAM, and the error pair sampled ``D`` cycles after
+                                each word, with ``lb_valid`` and the word's valid, into the
+                                second 256x32. The 64 table sums in the 64x28 SRAM are
+                                written to 0, since that SRAM is idle.
+Walk       1,024                4 cycles per captured word, one table read-modify-write
+                                per sample with read and write in alternate cycles
+Update     about 100            ``sat10(c - ((S + r) >> MU))`` for each entry, 81 chain
+                                writes, then a commit
+=========  ===================  ==========================================================
+
+A block takes under 1,450 cycles (319 + 1,024 + about 100). Sample 0 of each
+error pair belongs to symbol 12 of its word and sample 1 to symbol 36. Their
+windows (``x[n-4]`` to ``x[n+3]`` at most) run over symbols 8 to 15 and 32 to 39,
+so no window leaves its word and the capture never needs a neighbouring word.
+The samples of a squelched word and the pairs with ``lb_valid`` = 0 is
+skipped. The sums are 19 bits for the linear entries, 21 for the Volterra entries
+and 18 for the table, which is stored in 28-bit words.
+
+A register-port COEF or COMMIT write while the engine is busy is acknowledged,
+dropped and sets the sticky ``DROPPED`` bit, so the tiles never see a set that
+the engine has half updated.
+
+Floorplan
+---------
+
+The outline is a long rectangle with the top at the west end and the eight
+tiles in one row east of it. Symbols, errors, the register port, clocks, resets
+and scan enter on the west edge, and each tile drives its six codes straight out
+of the north edge.
+
+Tile size
+~~~~~~~~~
+
+At 58% utilization the tile's 3,120 um\ :sup:`2` of cells need 5,380
+um\ :sup:`2`. The tile is 430 rows of 0.27 um high (116.1 um), so it must be
+5,380 / 116.1 = 46.34 um wide, which is rounded up to 860 sites of 0.054 um
+(46.44 um). The tile is then 46.44 x 116.1 um and its planned utilization is
+3,120 / 5,392 = 57.9%. Hold buffers (about 450) and scan growth are not in that
+figure, so the width is derived again from the measured cell area at RTL
+freeze. At ``M`` = 5 (about 2,600 more cells) the tile would be about 51 um wide,
+the tile pitch would grow to 55.872 um and the die to about 502 um, and the
+clock budget would have to be derived again.
+
+Placement
+~~~~~~~~~
+
+=====================  =====================  ====================================================
+Region                 Size (um)              Place
+=====================  =====================  ====================================================
+Die                    465.408 x 122.88
+Clock corridor         465.408 x 5.376        South edge, full width
+Top region             about 50.3 x 117.504   West end, above the corridor
+Channel to tile 0      about 4.8              Between the top region and tile 0
+Tile ``k``             46.44 x 116.1          Origin (55.104 + 51.264k, 5.376), orientation R0
+Channel                4.824                  Between tiles (51.264 - 46.44)
+East channel           5.016                  East of tile 7, for the tail tie-back
+=====================  =====================  ====================================================
+
+M4 and M6 (horizontal) have pitches of 0.048 and 0.064 um, and M5 and M7
+(vertical) the same, so all four share a 0.192 um grid. The die height (640
+grid steps), the corridor (28), the origin of tile 0 (287) and the tile pitch
+(267) are whole multiples of it, so tile pins at the same offset lie on a
+track of the top. Tile 7 ends at x = 460.392 um, which leaves the 5.016 um east
+channel, and the tiles' north edges are 1.404 um below the die edge.
+
+The top region holds 1,440 um\ :sup:`2` of cells and 1,492 um\ :sup:`2` of SRAM
+(16.72 x 42, two of 8.36 x 42 and 14.63 x 6 um). At 52% that needs 5,640
+um\ :sup:`2`, or 48.0 um of width at 117.504 um. The region is about 50.3 um
+wide, which gives 49.6% at the planned count and leaves about 140 um\ :sup:`2`
+for the feeder's hold delay cells and scan growth. Utilization counts the SRAMs
+as placed area and is measured over the top region. The corridor holds only
+clock buffers and routing and is reported as a figure of its own.
+
+The SRAMs are placed in the west part of the top region and mirrored, so that
+their pins (all on each macro's west edge, on M4) face the logic to their east.
+They block M1 to M4 only, so the west-edge ports beside them are on M6. Their
+clock pins are on the top's branch of the ``clk`` tree. The feeder's output
+registers sit at the east edge of the top region, level with tile 0's west pins.
+The channels hold no cells.
+
+Pin plan
+~~~~~~~~
+
+============  ================================================================  ======
+Edge          Pins                                                              Layers
+============  ================================================================  ======
+Top, west     ``sym_*``, ``lb_*``, ``reg_*``, ``clk``, ``rst_n``, ``reg_clk``,  M4, M6
+              ``reg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+              (237 pins)
+Top, north    ``dac_code[383:0]``, each straight above its tile pin             M5
+Tile, west    ``west_sym_in``, ``west_prev_in``, ``west_coef_in``,              M4, M6
+              ``west_rst_in``, ``west_next_out`` (152 pins)
+Tile, east    ``east_sym_out``, ``east_prev_out``, ``east_coef_out``,           M4, M6
+              ``east_rst_out``, ``east_next_in`` (152 pins)
+Tile, north   ``dac_code[47:0]``, each code above its lane                      M5
+Tile, south   ``clk``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``         M5
+============  ================================================================  ======
+
+One pin-order script places the tile's west and east pins, so that each pair
+that a channel joins sits at the same y offset on facing edges and crosses the
+channel straight. The 7 tail bits of ``east_sym_out`` and the 7 pins of
+``east_next_in`` are on M6 next to each other, and the top joins them for tile 7
+in the east channel. A tile-to-tile net is then about 4.8 um long, against the
+15 um limit.
+
+Clock tree
+----------
+
+The clock enters at the west edge and runs along the corridor as a buffered
+trunk to the middle of the row (x of about 258 um). A three-level balanced tree
+then drives the eight tile ``clk`` pins from below. Each leaf is about 437 um of
+wire from the west edge, the same as the far tile. The top's flops and the SRAM
+clock pins hang on a branch that is padded to the mean arrival of the tile
+flops, at SS and at FF.
+
+================================= ============
+Item (SS, 0.63 V, 100 C)          Budget (ps)
+================================= ============
+``clk`` pin to a tile pin          300
+Tile pin to a tile flop            230
+Margin                             65
+Insertion cap                      595
+================================= ============
+
+The 530 ps of tree grow to 557 ps with the 5% late derate, which leaves 38 ps
+below the cap. Tile pins must arrive within 15 ps of each other and the flops
+of a tile within 40 ps of each other, so all tile flops lie within 55 ps. The
+top's branch is matched to their mean, and the whole block then stays within
+100 ps of skew as long as the top's flops widen that span by no more than
+45 ps. The port registers must stay within 30 ps of their mean arrival.
+
+Tile-to-tile paths run register to register. Tiles 3 and 4 split at the
+root of the tree, where the clock path that two tiles do not share is about
+200 ps at FF. Each tile's west and east inputs therefore carry 60 ps of hold
+margin at FF, built inside the tile (about 450 hold buffers a tile), and are
+also checked at SS. The feeder's outputs to tile 0 get their own hold delay in
+the top, because their branch leaves the trunk at the west edge and wire delay
+does not shrink at FF.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers. Each port is
+driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF.
+
+============================= ============= ============= ============================
+Interface                     Input (ps)    Output (ps)   Clock
+============================= ============= ============= ============================
+Symbols, ``sym_ready``        360           360           ``clk``
+Loopback errors               500                         ``clk``
+``dac_code``                                400           ``clk``
+Register port                 4,000         4,000         ``reg_clk``
+Scan (mode ``shift``)         2,000         2,000         both
+============================= ============= ============= ============================
+
+The tile is timed as a partition with budgets of its own.
+
+================================================ ========== ==========
+Tile ports                                       Max (ps)   Min (ps)
+================================================ ========== ==========
+Neighbour inputs (``west_sym_in``,               300        -60
+``west_prev_in``, ``east_next_in``,
+``west_coef_in``, ``west_rst_in``)
+Neighbour outputs (``east_sym_out``,             703        0
+``east_prev_out``, ``west_next_out``,
+``east_coef_out``, ``east_rst_out``)
+``dac_code``                                     450        0
+================================================ ========== ==========
+
+An output delay of 703 ps leaves 903 - 703 = 200 ps, uncertainty included, for
+the clock-to-output and the wire to the tile's pin. The input and output budgets
+add up to 1,003 ps, 100 ps more than the period, and the 27 ps setup uncertainty
+is charged at both ends. A path that just meets both budgets therefore still has
+127 ps in the flat analysis for the channel wire (a few ps over 4.8 um), the
+arrival difference between the two tiles' registers (up to 40 ps) and the
+derate on the clock paths that the tiles do not share.
+
+A minimum input delay of -60 ps makes each input path 60 ps longer at FF than
+its own hold check needs. That covers the 20 ps of derate on about 200 ps of
+unshared clock path, the 8 ps hold uncertainty of the flat check, and up to
+about 32 ps of arrival difference between the launching and the capturing
+register at FF.
+
+``dac_code`` leaves the tile on M5 and runs 1.404 um to the die edge. The top's
+400 ps budget leaves the code 903 - 400 = 503 ps from the mean arrival of the
+port registers, and the tile's 450 ps leaves it 453 ps from the tile's own mean.
+The 50 ps between them covers the stub and the 30 ps window of the port
+registers around their mean.
+
+Power
+-----
+
+The tile has M1 and M2 rails with M5 and M6 straps, and its supply pins are on
+M6. The top adds its own rails and M5 and M6 straps in the top region and the
+corridor, M7 straps over the whole die that land on the tiles' M6 straps, and an
+M8 and M9 mesh. The sources for IR analysis are the bumps of each rail, 40 um
+apart, with a column of bumps over the SRAMs. Each bump is given as points along
+the M9 straps under its pad.
+
+The 3% static IR budget is split as 0.5% in the tile and 2.5% in the top,
+because a tile's drop adds to the top's drop at the tile's supply pins. The
+256-word SRAMs draw 3 mW each and the 64x28 draws 1 mW. Their 10 mW in about
+5,900 um\ :sup:`2` of top region make 1.7 W/mm\ :sup:`2`, which is estimated to
+take about 1.8% alone at the 40 um bump pitch, so the top's share cannot be
+smaller.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop with a synchronous reset. Every register group with an
+enable is clock gated by ``dpd_clock_gate`` (``ICGx1_ASAP7_75t_L``), whose test
+enable is ``scan_en``, so the gates pass the clock in shift. The SRAM clock
+pins are not gated. Their chip enables are used instead.
+
+The chains are stitched by placement after synthesis, so ``scan_out`` is 0 in
+the RTL. No chain ends on the first stage of a synchronizer.
+
+========== ================= =================================================
+Chains     Clock             Contents
+========== ================= =================================================
+``2k``,    ``clk``           Tile ``k``, stitched inside the tile
+``2k+1``
+16, 17     ``clk``           The top's ``clk`` flops
+18         ``reg_clk``       The top's ``reg_clk`` flops
+========== ================= =================================================
+
+There are 19 chains in all (8 x 2 + 3), shifted at 100 MHz. The top routes each
+chain end to its west-edge scan port through the corridor.
+
+Estimates
+---------
+
+The SRAM macros come with abstract views and a typical-only Liberty (0.7 V,
+25 C). The figures that rest on them are estimates: the timing of paths into
+and out of the SRAMs at SS and FF, the balance of their clock pins with the
+tiles, and the top's IR drop around them. The top's constraints add a 10%
+derate on the SRAM cells for this reason.
+
+Measured by the project's own scripts
+-------------------------------------
+
+The sign-off command measures most targets. The project's own scripts measure the
+rest.
+
+================================================= =================================
+Target                                            Limit
+================================================= =================================
+Utilization, tile and top region                  58% and 52%
+Channel width between tiles                       at most 10 um
+Clock insertion over the flat design              at most 595 ps
+Clock skew over the flat design                   within 100 ps
+SLVT share of cells                               at most 25%
+Tile-to-tile pin pairs                            aligned within one track
+Tile-to-tile net length                           under 15 um
+Flat timing across the hierarchy                  setup and hold at SS and FF
+Scan shift through every chain                    19 chains
+Four-state reset simulation                       no unknown control output
+Latency from symbol to code                       constant, at most 18 cycles
+Pin sides, keep-outs, macro orientation,          as in this plan
+routing layers (M6 tile, M7 top)
+================================================= =================================
