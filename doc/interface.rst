@@ -68,8 +68,8 @@ signed 10-bit integer:
 - code ``= clamp((L + V + T + 2) >> 2, -128, 127) + 128``.
 
 ``>>`` is an arithmetic shift (floor), so rounding is half up. ``M`` is the kernel
-memory, ``KERNEL_MEMORY`` in the package ``dpd_pkg``. It is 4 in this design, which
-gives ten Volterra terms. The sums are exact: no intermediate result is rounded
+memory, ``KERNEL_MEMORY`` in the package ``dpd_pkg``. It is 5 in this design, which
+gives fifteen Volterra terms. The sums are exact: no intermediate result is rounded
 or saturated.
 
 Squelch words
@@ -98,7 +98,7 @@ has passed the pipeline, every code is 128. Tile ``k`` drives codes ``6k`` to
 Coefficient set
 ---------------
 
-The set has ``7 + M(M+1)/2 + 64`` entries, 81 at ``M`` = 4. Entry ``e`` is:
+The set has ``7 + M(M+1)/2 + 64`` entries, 86 at ``M`` = 5. Entry ``e`` is:
 
 ===================  ============================================================
 Entry                Coefficient
@@ -106,8 +106,8 @@ Entry                Coefficient
 0 to 6               ``c[e-3]``: entry 0 is ``c[-3]``, which multiplies ``x[n+3]``,
                      and entry 3 is ``c[0]``.
 7 to 6 + M(M+1)/2    ``h[i][j]`` with ``i <= j``, in the order ``i`` major:
-                     (0,0), (0,1), (0,2), (0,3), (1,1), (1,2), (1,3), (2,2), (2,3),
-                     (3,3) at ``M`` = 4.
+                     (0,0), (0,1), (0,2), (0,3), (0,4), (1,1), (1,2), (1,3),
+                     (1,4), (2,2), (2,3), (2,4), (3,3), (3,4), (4,4) at ``M`` = 5.
 the last 64          ``t[p]``, table entry ``p`` at entry ``7 + M(M+1)/2 + p``.
 ===================  ============================================================
 
@@ -161,8 +161,8 @@ Address         Name        Access  Reset        Fields
                                                  [31:16] ``BLOCKS`` (RO), LMS blocks
                                                  committed since reset, modulo 65536.
 0x004           COMMIT      WO      none         Writing 1 to [0] requests a commit.
-0x005           PARAM       RO      0x00005104   [3:0] ``M``; [15:8] entries in the
-                                                 set (81).
+0x005           PARAM       RO      0x00005605   [3:0] ``M``; [15:8] entries in the
+                                                 set (86).
 0x100 + ``e``   COEF        RW      see above    [9:0] entry ``e`` as two's
                                                  complement; a read returns it
                                                  sign-extended to 32 bits. A write

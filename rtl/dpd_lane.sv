@@ -75,6 +75,7 @@ module dpd_lane
   // Volterra terms
   for (genvar i = 0; i < KERNEL_MEMORY; i++) begin : g_row
     for (genvar j = i; j < KERNEL_MEMORY; j++) begin : g_column
+      // entry of h[i][j], i major
       localparam int ENTRY = i * KERNEL_MEMORY - i * (i - 1) / 2 + j - i;
       localparam int FIRST = CENTER - i;
       localparam int SECOND = CENTER - j;
@@ -112,6 +113,7 @@ module dpd_lane
   assign pattern = {symbol_index[CENTER-1], symbol_index[CENTER], symbol_index[CENTER+1]};
   assign table_term = (window_valid[CENTER-1] & window_valid[CENTER+1]) ? SUM_WIDTH'(signed'(table_entry[pattern])) : '0;
 
+  // round half up
   assign rounding_term = SUM_WIDTH'(2);
 
   // Negated terms enter as one's complement. Their missing +1 goes into bit 0 of a

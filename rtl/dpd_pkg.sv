@@ -3,7 +3,7 @@
 package dpd_pkg;
 
   // kernel memory, set from the tile's cell count at trial synthesis
-  localparam int KERNEL_MEMORY = 4;
+  localparam int KERNEL_MEMORY = 5;
 
   // coefficient set
   localparam int COEF_WIDTH = 10;
