@@ -14,7 +14,7 @@ module dpd_lane
 );
 
   localparam int SUM_WIDTH = 18;
-  localparam int PARTIAL_SUMS = 4;
+  localparam int PARTIAL_SUMS = 8;
   localparam int WINDOW = PREV_SYMBOLS + NEXT_SYMBOLS + 1;
   localparam int CENTER = PREV_SYMBOLS;
   localparam int LINEAR_CENTER = (LINEAR_TAPS - 1) / 2;
@@ -40,8 +40,9 @@ module dpd_lane
   logic [SECOND_COMPRESSORS-1:0]         late_negate_q;
   logic                                  first_valid_q;
   logic [SECOND_NODES-1:0][SUM_WIDTH-1:0] second_node;
-  logic [SHIFTED_WIDTH-1:0]              sum_q;
+  logic [1:0][SUM_WIDTH-1:0]             pair_q;
   logic                                  second_valid_q;
+  logic [SHIFTED_WIDTH-1:0]              sum;
   logic                                  in_range;
   logic [CODE_WIDTH-1:0]                 next_code;
 
@@ -161,26 +162,29 @@ module dpd_lane
     assign second_node[PARTIAL_SUMS+2*k+1] = {(a[SUM_WIDTH-2:0] & b[SUM_WIDTH-2:0]) | (a[SUM_WIDTH-2:0] & c[SUM_WIDTH-2:0]) | (b[SUM_WIDTH-2:0] & c[SUM_WIDTH-2:0]), late_negate_q[k]};
   end
 
-  // add and drop the two fraction bits
+  // second stage register
   always_ff @(posedge clk) begin
     if (rst) begin
-      sum_q <= '0;
+      pair_q <= '0;
       second_valid_q <= 1'b0;
     end else begin
-      sum_q <= SHIFTED_WIDTH'((second_node[SECOND_NODES-1] + second_node[SECOND_NODES-2]) >> 2);
+      pair_q <= second_node[SECOND_NODES-1 -: 2];
       second_valid_q <= first_valid_q;
     end
   end
 
+  // add and drop the two fraction bits
+  assign sum = SHIFTED_WIDTH'((pair_q[0] + pair_q[1]) >> 2);
+
   // saturate
-  assign in_range = (&sum_q[SHIFTED_WIDTH-1:CODE_WIDTH-1]) | ~(|sum_q[SHIFTED_WIDTH-1:CODE_WIDTH-1]);
+  assign in_range = (&sum[SHIFTED_WIDTH-1:CODE_WIDTH-1]) | ~(|sum[SHIFTED_WIDTH-1:CODE_WIDTH-1]);
 
   always_comb begin
     if (!second_valid_q) begin
       next_code = CODE_WIDTH'(CODE_ZERO);
     end else if (in_range) begin
-      next_code = {~sum_q[CODE_WIDTH-1], sum_q[CODE_WIDTH-2:0]};
-    end else if (sum_q[SHIFTED_WIDTH-1]) begin
+      next_code = {~sum[CODE_WIDTH-1], sum[CODE_WIDTH-2:0]};
+    end else if (sum[SHIFTED_WIDTH-1]) begin
       next_code = '0;
     end else begin
       next_code = '1;
