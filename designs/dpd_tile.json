@@ -55,7 +55,7 @@
       "+test=lms_stop",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=reset_sweep +seed=7",
+      "+test=reset_sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=walk_reset",
       "+test=replay"
     ]

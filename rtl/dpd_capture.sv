@@ -26,6 +26,8 @@ module dpd_capture import dpd_pkg::*; (
   logic [8:0] count;
   logic [95:0] word;
   logic word_is_valid;
+  logic [15:0] error_sample;
+  logic error_sample_valid;
   logic [15:0] error_pair;
   logic error_pair_valid;
   logic [MAX_DELAY:1] valid_line;
@@ -49,18 +51,24 @@ module dpd_capture import dpd_pkg::*; (
     .gated_clk (gated_clk)
   );
 
-  // Register the word and the error pair
+  // Register the word and the error pair. The word arrives one register
+  // later than the port, so the error pair takes two stages to stay aligned
+  // with it and a loop delay of 0 pairs a word with the errors of its own edge.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       word <= '0;
       word_is_valid <= 1'b0;
+      error_sample <= '0;
+      error_sample_valid <= 1'b0;
       error_pair <= '0;
       error_pair_valid <= 1'b0;
     end else begin
       word <= word_data;
       word_is_valid <= word_valid;
-      error_pair <= lb_err;
-      error_pair_valid <= lb_valid;
+      error_sample <= lb_err;
+      error_sample_valid <= lb_valid;
+      error_pair <= error_sample;
+      error_pair_valid <= error_sample_valid;
     end
   end
 
