@@ -23,3 +23,9 @@ reason = "scan flops are swapped in and the two chains stitched by location afte
 [[macro]]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
