@@ -29,3 +29,45 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# partition budgets, derived in the plan; the functional ports keep them in shift
+[[timing.port]]
+name = "west_*"
+input_ns = [-0.060, 0.350]
+output_ns = [0.0, 0.653]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "east_*"
+input_ns = [-0.060, 0.350]
+output_ns = [0.0, 0.653]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "dac_*"
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
