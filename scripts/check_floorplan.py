@@ -12,7 +12,7 @@ TILE_UTILIZATION_PCT = 58.0
 TOP_UTILIZATION_PCT = 52.0
 CHANNEL_MAX_UM = 10.0
 TILES = 8
-TILE_ORIGIN = (55.104, 5.376)
+TILE_ORIGIN = (63.168, 5.376)
 CORRIDOR_HEIGHT = 5.376
 TOP_LAYER = {"tile": "M6", "top": "M7"}
 SUPPLY_TOP_LAYER = {"tile": "M6", "top": "M9"}
@@ -181,9 +181,12 @@ else:
     region_x = region_east - (gaps[0] if gaps else 0.0)
     stray = [inst.getName() for inst in cells
              if um(inst.getBBox().xMax()) > region_x + 1e-3 or um(inst.getBBox().yMin()) < CORRIDOR_HEIGHT - 1e-3]
-    logic_stray = [name for name in stray if not re.match(r"(clkbuf|clkload|cts|TAP|PHY|tap)", name, re.I)]
+    # Repeaters and clock buffers may stand in the corridor and channels, logic never.
+    logic_stray = [name for name in stray
+                   if not re.match(r"(TAP|BUF|HB|INV|DECAP|FILL)", block.findInst(name).getMaster().getName())]
     check("keep_outs", not logic_stray,
-          f"{len(stray)} cells outside the west region, {len(logic_stray)} of them logic {logic_stray[:4]}")
+          f"{len(stray)} taps, repeaters and clock buffers outside the west region, "
+          f"{len(logic_stray)} logic cells {logic_stray[:4]}")
     region_area = region_x * (height - CORRIDOR_HEIGHT)
     used = sum(area(inst) for inst in cells if inst.getName() not in stray) + sum(area(inst) for inst in rams)
     corridor = sum(area(inst) for inst in cells if um(inst.getBBox().yMin()) < CORRIDOR_HEIGHT - 1e-3)

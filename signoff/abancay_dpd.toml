@@ -18,7 +18,7 @@ sdc = ["constraints/abancay_dpd_shift.sdc"]
 name = "dpd_tile"
 lef = "build/dpd_tile/views/dpd_tile.lef"
 gds = "build/dpd_tile/final.gds"
-lib = { slow = "build/dpd_tile/views/dpd_tile_ss.lib", fast = "build/dpd_tile/views/dpd_tile_ff.lib" }
+lib = { slow = "build/dpd_tile/views/dpd_tile_ss.lib", typical = "build/dpd_tile/views/dpd_tile_tt.lib", fast = "build/dpd_tile/views/dpd_tile_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -35,3 +35,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the top's three chains stitched by location after synthesis"
+
+# scan ports carry no data in func; the SDC keeps them timed with 100 ps
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

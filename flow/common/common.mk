@@ -3,7 +3,7 @@
 # NUM_THREADS: threads for every tool run
 # FLOW_HOME, PLATFORM_DIR: ORFS and its ASAP7 platform, read where they lie
 # SYNTH_VT, FLOW_VT: threshold flavours for mapping and for OpenROAD, first one for flops and clock buffers
-# LIB_SS, LIB_FF, SYNTH_LIB: Liberty lists per corner (decompressed under build/synth/lib)
+# LIB_SS, LIB_FF, LIB_TT, SYNTH_LIB: Liberty lists per corner (decompressed under build/synth/lib)
 # FLOW_LEF: technology LEF first, then the cell LEFs of FLOW_VT
 # DONT_USE: cells kept out of mapping and repair
 # STAMP: $(call STAMP) is the stamp command, inputs as prerequisites, values after --
@@ -32,6 +32,7 @@ kit_libs = asap7sc7p5t_AO_$(1)VT_$(2)_nldm_211120.lib \
 
 export LIB_SS := $(addprefix $(LIB_BUILD)/,$(foreach vt,$(FLOW_VT),$(call kit_libs,$(vt),SS)))
 export LIB_FF := $(addprefix $(LIB_BUILD)/,$(foreach vt,$(FLOW_VT),$(call kit_libs,$(vt),FF)))
+export LIB_TT := $(addprefix $(LIB_BUILD)/,$(foreach vt,$(FLOW_VT),$(call kit_libs,$(vt),TT)))
 export SYNTH_LIB := $(addprefix $(LIB_BUILD)/,$(call kit_libs,$(SYNTH_VT),SS))
 
 export FLOW_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

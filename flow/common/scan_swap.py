@@ -34,7 +34,8 @@ if enable is None:
 # Any other flop would stay off the chains, so stop on one.
 others = sorted({inst.getMaster().getName() for inst in block.getInsts()
                  if inst.getMaster().isSequential() and inst.getMaster().getName() != plain_name
-                 and not inst.getMaster().getName().startswith("ICG")})
+                 and not inst.getMaster().getName().startswith("ICG")
+                 and not inst.getMaster().isBlock()})
 if others:
     sys.exit(f"scan_swap: flops that have no scan twin here: {' '.join(others)}")
 

@@ -10,7 +10,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The supply pins are the M6 straps, where the top's M7 straps land.
-define_pdn_grid -name tile -voltage_domains CORE -pins M6
+define_pdn_grid -name tile -voltage_domains CORE -pins $::env(TILE_SUPPLY_LAYER)
 
 # rails
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -16,6 +16,10 @@ TILE_PERIOD_PS := 903
 # 56% and the tree and hold buffers stay within 58%.
 export TILE_WIDTH ?= 56.16
 export TILE_HEIGHT ?= 116.1
+
+# layers: signals up to M6, supply pins on the M6 straps
+export TILE_TOP_LAYER ?= M6
+export TILE_SUPPLY_LAYER ?= M6
 export TILE_SDC := constraints/dpd_tile_func.sdc
 export TILE_SHIFT_SDC := constraints/dpd_tile_shift.sdc
 
@@ -38,7 +42,7 @@ tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/1_floorplan.odb
 tile-pdn: $(TILE)/2_pdn.odb
 tile-place: $(TILE)/3_place.odb
-tile-views: $(TILE)/views/dpd_tile.lef $(TILE)/views/dpd_tile_ss.lib $(TILE)/views/dpd_tile_ff.lib
+tile-views: $(TILE)/views/dpd_tile.lef $(TILE)/views/dpd_tile_ss.lib $(TILE)/views/dpd_tile_ff.lib $(TILE)/views/dpd_tile_tt.lib
 
 # stamps
 $(TILE)/synth.stamp: $(TILE_RTL) flow/common/synth.tcl $(SYNTH_LIB) FORCE
@@ -48,15 +52,15 @@ $(TILE)/floorplan.stamp: $(TILE)/synth.v $(TILE_FLOORPLAN) $(LIB_SS) $(LIB_FF) F
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- "$(TILE_WIDTH) $(TILE_HEIGHT)" "$(TILE_M5_STRAP)" "$(TILE_M6_STRAP)" vt="$(FLOW_VT)"
 
 $(TILE)/pdn.stamp: $(TILE)/1_floorplan.odb $(TILE_PDN) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- "$(TILE_M5_STRAP)" "$(TILE_M6_STRAP)"
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- supply=$(TILE_SUPPLY_LAYER) "$(TILE_M5_STRAP)" "$(TILE_M6_STRAP)"
 
 $(TILE)/gpl.stamp: $(TILE)/2_pdn.odb $(TILE_GPL) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- density=$(TILE_DENSITY)
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- density=$(TILE_DENSITY) layer=$(TILE_TOP_LAYER)
 
 $(TILE)/dpl.stamp: $(TILE)/3_1_gpl.odb $(TILE_DPL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(TILE)/views.stamp: $(TILE)/3_place.odb $(TILE_VIEWS) FORCE
+$(TILE)/views.stamp: $(TILE)/3_place.odb $(TILE_VIEWS) $(LIB_TT) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 # stages
@@ -91,10 +95,11 @@ $(TILE)/3_place.odb: $(TILE)/dpl.stamp
 	PICTURE_CELLS=$(TILE)/reports/3_place_cells.txt PICTURE_PNG=$(TILE)/reports/3_place.png \
 	klayout -zz -r flow/tile/picture.py 2>&1 | tee $(TILE_LOG)/4_4_picture.log
 
-$(TILE)/views/dpd_tile.lef $(TILE)/views/dpd_tile_ss.lib $(TILE)/views/dpd_tile_ff.lib &: $(TILE)/views.stamp
+$(TILE)/views/dpd_tile.lef $(TILE)/views/dpd_tile_ss.lib $(TILE)/views/dpd_tile_ff.lib $(TILE)/views/dpd_tile_tt.lib &: $(TILE)/views.stamp
 	@mkdir -p $(TILE)/views
 	VIEW_CORNER=ss $(TILE_ODB) -log $(TILE_LOG)/5_views_ss.log flow/tile/views.tcl
 	VIEW_CORNER=ff $(TILE_ODB) -log $(TILE_LOG)/5_views_ff.log flow/tile/views.tcl
+	VIEW_CORNER=tt $(TILE_ODB) -log $(TILE_LOG)/5_views_tt.log flow/tile/views.tcl
 
 # CI: through global placement, then the checks
 ci-tile: $(TILE)/3_1_gpl.odb

@@ -1,0 +1,115 @@
+# Top level: abancay_dpd
+
+TOP_BUILD := build/abancay_dpd
+TOP_LOGS := $(TOP_BUILD)/logs
+TOP_STAMPS := $(TOP_BUILD)/stamps
+
+TOP_TILE_VIEWS ?= build/dpd_tile/views
+TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/dpd_tile.lef
+TOP_TILE_LIB_SS ?= $(TOP_TILE_VIEWS)/dpd_tile_ss.lib
+TOP_TILE_LIB_FF ?= $(TOP_TILE_VIEWS)/dpd_tile_ff.lib
+
+TOP_SRAMS := fakeram_256x64 fakeram7_256x32 fakeram7_64x28
+TOP_SRAM_LEF := $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+TOP_SRAM_LIB := $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+
+# The kit's SRAM models only declare the ports here, since the SRAMs are
+# read as black boxes like the tile.
+TOP_RTL := rtl/dpd_pkg.sv $(filter-out rtl/dpd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SRAM_MODELS := $(PLATFORM_DIR)/verilog/fakeram_256x64.v \
+                   $(PLATFORM_DIR)/verilog/fakeram7_256x32.sv \
+                   $(PLATFORM_DIR)/verilog/fakeram7_64x28.sv
+TOP_BLACKBOX := dpd_tile $(TOP_SRAMS)
+TOP_PERIOD_PS := 903
+
+# layers: signals up to M7, M8 and M9 for the supply mesh
+export TOP_TOP_LAYER ?= M7
+export TOP_SUPPLY_LAYER ?= M9
+
+TOP_SCAN_SWAP ?= flow/common/scan_swap.py
+TOP_FUNC_SDC := constraints/abancay_dpd_func.sdc
+TOP_SHIFT_SDC := constraints/abancay_dpd_shift.sdc
+
+TOP_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS)
+TOP_PYTHON = $(OPENROAD) -python -no_init -no_splash
+PYTHON_EXE ?= python3
+
+TOP_ENV = TOP_BUILD=$(TOP_BUILD) \
+          TILE_LEF=$(TOP_TILE_LEF) TILE_LIB_SS=$(TOP_TILE_LIB_SS) TILE_LIB_FF=$(TOP_TILE_LIB_FF) \
+          TOP_FUNC_SDC=$(TOP_FUNC_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC)
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-sources
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-pdn: $(TOP_BUILD)/3_pdn.odb
+top-place: $(TOP_BUILD)/4_place.odb
+
+# Synthesis
+$(TOP_STAMPS)/synth: FORCE | $(SYNTH_LIB)
+	@$(STAMP) $@ $(TOP_RTL) $(TOP_SRAM_MODELS) flow/common/synth.tcl flow/top/drop_parameters.py $(SYNTH_LIB) \
+	  -- DONT_USE=$(DONT_USE) PERIOD=$(TOP_PERIOD_PS)
+
+$(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth
+	@mkdir -p $(TOP_LOGS)
+	@echo "top-synth: abancay_dpd with $(TOP_BLACKBOX) as black boxes"
+	SYNTH_TOP=abancay_dpd SYNTH_RTL="$(TOP_RTL) $(TOP_SRAM_MODELS)" \
+	SYNTH_BLACKBOX="$(TOP_BLACKBOX)" SYNTH_PERIOD_PS=$(TOP_PERIOD_PS) \
+	SYNTH_NETLIST=$(TOP_BUILD)/1_0_yosys.v SYNTH_REPORTS=$(TOP_BUILD)/reports/synth \
+	  $(YOSYS) -c flow/common/synth.tcl > $(TOP_LOGS)/1_synth.log 2>&1 \
+	  || (tail -20 $(TOP_LOGS)/1_synth.log; exit 1)
+	$(PYTHON) flow/top/drop_parameters.py $(TOP_BUILD)/1_0_yosys.v $@.tmp
+	mv $@.tmp $@
+
+# Floorplan: die, rows, blockages, tiles, SRAMs, ports, taps, scan flops
+$(TOP_STAMPS)/floorplan: FORCE $(TOP_BUILD)/synth.v $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) \
+                          | $(LIB_SS) $(LIB_FF)
+	@$(STAMP) $@ $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/outline.tcl \
+	  flow/top/views.tcl flow/top/pins.tcl flow/common/platform.tcl $(TOP_SCAN_SWAP) \
+	  $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_SRAM_LEF) $(FLOW_LEF) \
+	  -- DONT_USE="$(DONT_USE)" FLOW_VT="$(FLOW_VT)"
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_ENV) TOP_NETLIST=$(TOP_BUILD)/synth.v \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/2_1_floorplan.log flow/top/floorplan.tcl
+	STAGE_IN=$(TOP_BUILD)/2_1_floorplan.odb STAGE_OUT=$@.tmp SCAN_ENABLE=scan_en \
+	  $(TOP_PYTHON) $(TOP_SCAN_SWAP) 2>&1 | tee $(TOP_LOGS)/2_2_scan_swap.log
+	mv $@.tmp $@
+
+# Power grid
+$(TOP_STAMPS)/pdn: FORCE $(TOP_BUILD)/2_floorplan.odb
+	@$(STAMP) $@ $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl flow/top/outline.tcl \
+	  flow/top/views.tcl
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_STAMPS)/pdn
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/3_pdn.log flow/top/pdn.tcl
+
+# Placement: global, scan stitch, then repair, legalization, timing and
+# the picture
+TOP_PLACE_INPUTS := flow/top/outline.tcl flow/top/views.tcl flow/common/platform.tcl \
+                    $(TOP_FUNC_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
+
+$(TOP_STAMPS)/global_place: FORCE $(TOP_BUILD)/3_pdn.odb
+	@$(STAMP) $@ $(TOP_BUILD)/3_pdn.odb flow/top/place_global.tcl $(TOP_PLACE_INPUTS)
+
+$(TOP_BUILD)/4_1_stitch.odb: $(TOP_STAMPS)/global_place
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/4_1_global_place.log flow/top/place_global.tcl
+	@mkdir -p $(TOP_BUILD)/reports
+	STAGE_IN=$(TOP_BUILD)/4_0_gpl.odb STAGE_OUT=$@.tmp SCAN_REPORT=$(TOP_BUILD)/reports/scan_chains.txt \
+	  $(TOP_PYTHON) flow/top/scan_stitch.py 2>&1 | tee $(TOP_LOGS)/4_2_scan_stitch.log
+	mv $@.tmp $@
+
+$(TOP_STAMPS)/detail_place: FORCE $(TOP_BUILD)/4_1_stitch.odb
+	@$(STAMP) $@ $(TOP_BUILD)/4_1_stitch.odb flow/top/scan_stitch.py flow/top/place_detail.tcl \
+	  flow/top/picture.py $(TOP_PLACE_INPUTS)
+
+$(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/detail_place
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/4_3_detail_place.log flow/top/place_detail.tcl
+	$(PYTHON_EXE) flow/top/picture.py $(TOP_BUILD)/4_place.def $(TOP_BUILD)/reports/place.png \
+	  $(FLOW_LEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF) > $(TOP_LOGS)/4_4_picture.log 2>&1 \
+	  || (tail -5 $(TOP_LOGS)/4_4_picture.log; exit 1)
+
+# Bump feed points for IR analysis, as TOML for the sign-off configuration
+top-sources: $(TOP_BUILD)/3_pdn.odb
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/sources.log flow/top/sources.tcl
+	@echo "top-sources: wrote $(TOP_BUILD)/reports/power_sources.toml"
