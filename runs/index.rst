@@ -1,0 +1,120 @@
+Abancay-DPD runs
+================
+
+Every run that decided something is listed here, failed ones too. Timing is at
+SS (0.63 V, 100 C) with 5% derates and the specified uncertainty, on placement
+parasitics and ideal clocks unless a row says otherwise. The SRAMs have only a
+typical timing view, so every top-level figure that crosses an SRAM is an
+estimate. Hold, overflow and DRC are not run before the clock tree and routing,
+which are the next stage of work.
+
+========  =====  ==========================================  ========  ========  ========  ========  =====  ==================================
+Run       Level  Stage reached                               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
+========  =====  ==========================================  ========  ========  ========  ========  =====  ==================================
+R1        tile   synthesis, ``KERNEL_MEMORY`` = 4            n/a       n/a       not run   not run   no     21,103 cells, 2,735 um2
+R2        tile   synthesis, ``KERNEL_MEMORY`` = 5            n/a       n/a       not run   not run   no     25,826 cells, 3,274 um2
+R3        tile   placement, 46.44 um, no setup repair        -58.7     -3,330    not run   not run   no     3,640 um2, 68%
+R4        tile   placement, 46.44 um, rebalanced lane        +0.6      0         not run   not run   no     3,647 um2, 68.0%
+R5        tile   placement, 56.16 um                         +2.9      0         not run   not run   no     3,649 um2, 56.2%
+R6        top    placement, die 465.408 um                   +1.4      0         -14.6 FF  not run   no     region 58.2%
+R7        top    placement, die 551.808 um                   +11.0     0         -14.6 FF  not run   no     region 50.0%
+B1        top    RTL bench, twelve runs                      n/a       n/a       n/a       n/a       n/a    six LMS runs fail
+B2        top    RTL bench after the capture fix             n/a       n/a       n/a       n/a       n/a    twelve runs pass
+M1        top    mutants                                     n/a       n/a       n/a       n/a       n/a    passed, four survivors
+========  =====  ==========================================  ========  ========  ========  ========  =====  ==================================
+
+The hold figures of R6 and R7 are the worst FF slack before the clock tree, at
+the SRAM inputs (``u_capture.word[77]_reg`` to ``u_capture.u_symbols_high``),
+which the tree and hold repair must fix.
+
+R1 and R2: kernel memory from the cell count
+--------------------------------------------
+
+The tile was synthesized by ``flow/common/synth.tcl`` at both kernel memories.
+At ``M`` = 4 it has 21,103 cells (2,339 flops, 162 clock gates) and at ``M`` = 5
+25,826 cells (2,459 flops, 172 clock gates). ``M`` = 5 is the nearer to the
+planned 26,000 cells, so ``KERNEL_MEMORY`` was set to 5. The cells average
+0.13 um2 against the plan's 0.12 um2, so the tile grows wider than planned (R5).
+
+R3 and R4: first placements of the tile
+---------------------------------------
+
+R3 placed the tile in the plan's 46.44 x 116.1 um outline. Every failing path
+ended in the lane's first-stage registers after five levels of 3:2 compressors,
+while the third stage only saturated::
+
+    Startpoint: g_lane[0].u_lane.symbol_index[15]_reg
+    Endpoint: g_lane[5].u_lane.g_second_compressor[1].a[7]_reg
+                                 -58.7   slack (VIOLATED)
+
+The lane was rebalanced: stage 1 now stops at eight partial sums, stage 2
+reduces them to two, and stage 3 adds, rounds and saturates. The latency stays
+13 cycles. R4 added ``repair_timing -setup`` to the placement stage as well.
+Setup then closed, with the own slot's feedthrough register to the edge
+outputs as the worst paths (172 of 173 ps used to the pin), but the cells
+filled 68% of the outline.
+
+================  ========  ========  ===========
+Run               WNS (ps)  TNS (ps)  Utilization
+================  ========  ========  ===========
+R3                -58.7     -3,330    68%
+R4                +0.6      0         68.0%
+================  ========  ========  ===========
+
+R5: tile outline from the placed area
+-------------------------------------
+
+At 68% the tree and hold buffers would push the tile past 70%. The width was
+derived again from R4's 3,647 um2: 1,040 sites (56.16 um) give 56.2% after
+placement and leave about two points for the tree and about 450 hold buffers
+under the 58% target. The neighbour output budget was raised from 200 to
+250 ps to the pin (output delay 653 ps, input delay 350 ps), because the own
+slot's register drives pins on both edges. R5 met setup with the edge outputs
+still the worst paths::
+
+    Startpoint: east_prev_out[8]_reg
+    Endpoint: east_prev_out[8] (output port clocked by clk)
+                                   2.9   slack (MET)
+
+R6 and R7: the top region
+-------------------------
+
+R6 used the plan's 50.28 um top region. The top's own cells (1,946 um2) and the
+four SRAMs (1,492 um2) filled 58.2% of it against the 52% target. Tile 0 was
+moved to x = 63.168 um, which widens the region to 58.344 um. With the wider
+tile of R5 the die becomes 551.808 um long. R7 meets setup and the region is at
+50.0%. The worst top path, the LMS table read-modify-write from the 64x28
+SRAM's output through a 28-bit add back to its input, rests on the SRAM's
+typical view and is an estimate.
+
+=====  ===========  ========  ========  ===========  ========
+Run    Die (um)     WNS (ps)  TNS (ps)  Region       Corridor
+=====  ===========  ========  ========  ===========  ========
+R6     465.408      +1.4      0         58.2%        0.4%
+R7     551.808      +11.0     0         50.0%        0.4%
+=====  ===========  ========  ========  ===========  ========
+
+B1 and B2: the LMS loop delay
+-----------------------------
+
+The first bench run failed six runs, every one that completes an LMS block::
+
+    ERROR @7294000 edge 8077: word 8064 matches neither the old set nor any of
+    70 updates of LMS block 0 (starts 6680..6749)
+
+The set that the block wrote matched the update with each word's errors taken
+one cycle after its ``LOOP_DELAY``. The capture registered the word one stage
+after the port but the error pair only once, so a word entered at edge ``c`` was
+paired with the errors sampled at ``c + D + 1``. The error pair now passes two
+register stages. B2 passes all twelve runs (25 s under Verilator, 53 s in the
+sign-off tool), with 48 symbols a cycle and a constant latency of 13 cycles.
+
+M1: mutants
+-----------
+
+The sign-off mutant check passed at the top (7 minutes on 15 cores) and at the
+tile (104 s) with four survivors at the top: the constant that a squelch word
+carries in place of ``sym_data``, a bit of the LMS rounding constant for some
+``MU`` values, the table-sum SRAM control held in its walk setting during the
+update, and the engine's output handshake towards the coefficient master.
+Better tests for them are listed as open in the README.
