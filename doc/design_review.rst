@@ -8,9 +8,14 @@ specification, and the test or check that covers it. Rows DR-1 to DR-10 come
 from the review of the plan. Rows SR-1 to SR-4 are a second set of cases and
 their fixes.
 
-Bench runs are named by their plusarg (``+test=...``). A covering test marked
-*planned* is not in the repository yet, and none of these tests is claimed to
-have passed here. Results are kept in the README and under ``runs/``.
+Bench runs are named by their plusarg (``+test=...``). The twelve runs of the
+committed bench pass under Verilator and in the sign-off's design and bench
+checks at both levels, at the chosen ``M`` = 5. The scoreboard compares every
+code of every run with the model, so codes 45 to 47 are checked across word
+boundaries in each run. ``M`` = 3 and ``M`` = 4 have been run only in the tile
+author's own self-check, which is not part of the committed bench. A check
+marked *planned* does not exist yet or needs the clock tree or routing, and
+nothing is claimed for it. Results are kept in the README and under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +33,8 @@ have passed here. Results are kept in the README and under ``runs/``.
        core reset in mid-traffic leaves the old set active.
      - critical
      - Every clock gate's enable includes its group's synchronous reset.
-     - Four-state reset simulation (planned). ``core_reset``, codes 32, 96, 160
-       and 224 without a commit (planned).
+     - ``core_reset``, codes and registers after a core reset in mid-traffic.
+       Four-state reset simulation (planned).
    * - DR-2
      - Tiles 3 and 4 split at the root of the clock tree, with about 200 ps of
        unshared clock path at FF. Derate, hold uncertainty and the arrival
@@ -48,18 +53,19 @@ have passed here. Results are kept in the README and under ``runs/``.
        pins, so the nets cannot be routed and codes 45 to 47 use wrong next
        symbols.
      - major
-     - A 5.016 um channel east of tile 7. The tail bits and ``east_next_in`` are
+     - A 5.088 um channel east of tile 7. The tail bits and ``east_next_in`` are
        on M6, next to each other.
-     - Routing of the top in sign-off (planned). ``squelch``, codes 45 to 47
-       across word boundaries (planned).
+     - Every bench run checks codes 45 to 47 across word boundaries.
+       ``check-floorplan`` checks the pin layers. Routing of the tie-back
+       (planned).
    * - DR-4
      - At ``M`` = 5 the entries ``h[i][4]`` need ``x[n-4]``, but the LMS window
        started at ``x[n-3]``, so five of fifteen Volterra entries never adapted.
      - major
      - The window runs from ``x[n-max(3,M-1)]`` to ``x[n+3]``.
-     - ``lms`` against the model at the chosen ``M`` = 4 (planned). ``M`` = 3 and
-       5 are not covered by a committed run, because the bench takes no
-       parameter override.
+     - ``lms`` and ``replay`` against the model at the chosen ``M`` = 5, which
+       uses ``x[n-4]``. At ``M`` = 3 and 4 only the tile author's own
+       self-check has run.
    * - DR-5
      - The 64x28 SRAM has no reset, and the table sums were cleared only after
        an update. The first block after power-up, after a reset in mid-walk or
@@ -68,8 +74,8 @@ have passed here. Results are kept in the README and under ``runs/``.
      - major
      - The 64 sums are cleared during each block's capture, while that SRAM is
        idle.
-     - ``lms_reset``, a block after a core reset in mid-walk, against the model
-       (planned).
+     - ``walk_reset``, a full block after a core reset in mid-walk, read back
+       against the model.
    * - DR-6
      - The previous-symbol bundle carried symbols only. After a squelch word,
        tile 0 took level -3 for ``x[n-1]`` to ``x[n-3]`` of the next word where the
@@ -79,8 +85,7 @@ have passed here. Results are kept in the README and under ``runs/``.
      - The word valid bit travels with the boundary symbols and the tail. The
        error SRAM keeps ``sym_valid`` and ``lb_valid``, and the walk skips
        invalid samples.
-     - ``squelch``, gaps of one to three words (planned). ``lms`` with gaps in
-       the block (planned).
+     - ``squelch``, gaps of one to three words. ``lms``, blocks with gaps.
    * - DR-7
      - Software clears ``LMS_ENABLE`` during a walk, writes ``c[0]`` = 100 and
        commits. The engine finishes the walk, overwrites ``c[0]`` with an update
@@ -89,34 +94,38 @@ have passed here. Results are kept in the README and under ``runs/``.
      - The engine is busy from the start of a block until it has committed.
        COEF writes while it is busy are acknowledged, dropped and set
        ``DROPPED``. ``LMS_IDLE`` shows when it is idle.
-     - ``lms_disable`` (planned).
+     - ``lms_stop``, ``LMS_ENABLE`` cleared in mid-walk, then a write to
+       ``c[0]`` and a commit.
    * - DR-8
      - The four SRAMs draw 10 mW in about 5,900 um\ :sup:`2`
        (1.7 W/mm\ :sup:`2`). They alone take about 1.8% of drop at a 40 um bump
        pitch, which left little of the top's first 2.0% for its logic.
      - major
      - The 3% budget is split as 0.5% in the tile and 2.5% in the top. Bumps
-       are 40 um apart for each rail, with a column over the SRAMs, each given
-       as points along the M9 straps under its pad.
-     - Sign-off ``ir`` at both levels (planned).
+       are 16 um pads on a 40 um grid for each rail, VSS offset by 20 um in x
+       and y, with the first column over the SRAMs. Each bump is given as
+       points along the M9 straps under its pad.
+     - Sign-off ``ir`` at both levels (planned). ``make top-sources`` writes the
+       bump feed points.
    * - DR-9
      - At 0.12 um\ :sup:`2` a cell, 26,000 cells fill 59.2% of a 45.36 x 116.1
        um tile before hold buffers and scan growth, and ``M`` = 5 needs about
        65%.
      - major
-     - The tile width is derived from the cell area of the chosen ``M`` at 58%,
-       46.44 um at ``M`` = 4.
-     - Placed utilization of the tile at trial synthesis and at RTL freeze
-       (planned).
+     - The tile width is derived from the placed area of the chosen ``M``, with
+       room for the tree and hold buffers under 58%. At ``M`` = 5 the tile is
+       56.16 um wide.
+     - ``check-floorplan``, placed utilization of the tile and the top region.
+       Utilization after the tree and hold repair (planned).
    * - DR-10
      - Tiles at y = 5.4 um sat half an M4 track off the top's grid, and origins
        at 55 + 50.36k missed the M5 grid on six tiles, so every channel net and
        DAC stub had to jog.
      - minor
      - Tile origins and pitch lie on the 0.192 um grid of M4 to M7 (y = 5.376 um,
-       x = 55.104 + 51.264k).
-     - Pin-alignment script, pairs within one track and nets under 15 um
-       (planned).
+       x = 63.168 + 61.056k).
+     - ``check-floorplan``, origins, pitch and pin pairs on the grid. Routed
+       nets under 15 um (planned).
    * - SR-1
      - The plan did not say which symbols the two error samples belong to, so
        the model and the engine could pair an error with different windows.
@@ -124,21 +133,21 @@ have passed here. Results are kept in the README and under ``runs/``.
      - Sample 0 is symbol 12 and sample 1 is symbol 36 of their word. Their
        windows (``x[n-4]`` to ``x[n+3]`` at most) stay inside the word, so no
        window leaves the capture.
-     - ``lms`` against the model (planned).
+     - ``lms`` and ``replay`` against the model.
    * - SR-2
      - With the input squelched and ``lb_valid`` = 1, a constant error drove
        table entry 0 to saturation.
      - major
      - Every sample of a squelched word is skipped. The window lies inside its
        word, so no counted sample touches a squelched symbol.
-     - ``lms`` with gaps in the block (planned).
+     - ``lms``, blocks with gaps in the traffic.
    * - SR-3
      - A register-port COMMIT during the engine's broadcast activated a set that
        was only partly updated.
      - critical
      - COMMIT while the engine is busy is acknowledged, dropped and sets
        ``DROPPED``.
-     - ``regport``, a COMMIT in each cycle of the broadcast (planned).
+     - ``broadcast``, COMMIT writes aimed at the cycles of the broadcast.
    * - SR-4
      - A core reset alone let the register port acknowledge an access that the
        reset had wiped.
@@ -147,5 +156,5 @@ have passed here. Results are kept in the README and under ``runs/``.
        ``reg_clk`` cycles after sampling the core's answer and repeats the access
        if a core reset appeared. The minimum ``rst_n`` is 40 ``clk`` cycles, more
        than 4 ``reg_clk`` cycles.
-     - ``resets``, a core reset starting in each cycle of a register transfer
-       (planned).
+     - ``reset_sweep``, a core reset starting at 24 offsets across a register
+       transfer.

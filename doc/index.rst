@@ -12,3 +12,6 @@ DSP, on ASAP7 at 1.107 GHz. Its documents are:
   fixes and the tests that cover them.
 - `Integration notes <integration.html>`_, the hand-off views and what the
   chip must provide.
+
+Measured results, with the run that gave each, are kept in the README and in
+the run table under ``runs/``.

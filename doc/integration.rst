@@ -1,7 +1,7 @@
 Abancay-DPD integration notes
 =============================
 
-Abancay-DPD is a hardened block of 465.408 x 122.88 um on ASAP7 that
+Abancay-DPD is a hardened block of 551.808 x 122.88 um on ASAP7 that
 predistorts one PAM4 lane. You place one copy per lane, next to the lane's FEC
 encoder on its west side and its transmitter along its north edge. It contains
 eight copies of the tile ``dpd_tile`` and four kit SRAMs, and it runs on a
@@ -13,39 +13,65 @@ page gives what you need to place, connect and time it in the chip.
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels. It needs the routed database
-of each level and rebuilds whatever is out of date, so from a clean checkout it
-takes hours. The netlists and parasitics are the ones that the sign-off run
-extracts from the final layout. The files are placed under ``build/``, which is
-not part of the checkout, and only the constraints are committed.
+The block is placed at both levels, and routing is the next stage of work. The
+views that exist today are those of the placed tile, which the top's flow reads.
+The layout, the parasitics, the final netlists and the views of the whole block
+come with routing. Every view is built under ``build/``, which is not part of the
+checkout, and only the constraints are committed.
 
-==================  =====================================================  ============================
-View                Top (``build/abancay_dpd/views/``)                      Tile (``build/dpd_tile/views/``)
-==================  =====================================================  ============================
-Layout              ``abancay_dpd.gds``, tiles merged                      ``dpd_tile.gds``
-Abstract            ``abancay_dpd.lef``                                    ``dpd_tile.lef``
-Liberty             ``abancay_dpd_ss.lib``, ``abancay_dpd_ff.lib``         ``dpd_tile_ss.lib``,
-                                                                           ``dpd_tile_ff.lib``
-Netlist             ``abancay_dpd.v`` (tiles as ``dpd_tile`` instances)    ``dpd_tile.v``
-Parasitics          ``abancay_dpd_ss.spef``, ``abancay_dpd_ff.spef``       ``dpd_tile_ss.spef``,
-                                                                           ``dpd_tile_ff.spef``
-Constraints         ``constraints/abancay_dpd_func.sdc``,                  ``constraints/dpd_tile_func.sdc``,
-                    ``constraints/abancay_dpd_shift.sdc`` (committed)      ``constraints/dpd_tile_shift.sdc``
-==================  =====================================================  ============================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 34 18
 
-The Liberty views are timing models of mode ``func`` at SS (0.63 V, 100 C) and
-FF. Each is written in a session with only its corner loaded, from
+   * - View
+     - Tile
+     - Top
+     - Available
+   * - Constraints
+     - ``constraints/dpd_tile_func.sdc``, ``constraints/dpd_tile_shift.sdc``
+     - ``constraints/abancay_dpd_func.sdc``, ``constraints/abancay_dpd_shift.sdc``
+     - Now (committed)
+   * - Abstract
+     - ``dpd_tile.lef``
+     - ``abancay_dpd.lef``
+     - Tile now, top with routing
+   * - Liberty
+     - ``dpd_tile_ss.lib``, ``dpd_tile_tt.lib``, ``dpd_tile_ff.lib``
+     - ``abancay_dpd_ss.lib``, ``abancay_dpd_ff.lib``
+     - Tile now, top with routing
+   * - Layout
+     - ``dpd_tile.gds``
+     - ``abancay_dpd.gds``, tiles merged
+     - With routing
+   * - Netlist
+     - ``dpd_tile.v``
+     - ``abancay_dpd.v``, tiles as ``dpd_tile`` instances
+     - With routing
+   * - Parasitics
+     - ``dpd_tile_ss.spef``, ``dpd_tile_ff.spef``
+     - ``abancay_dpd_ss.spef``, ``abancay_dpd_ff.spef``
+     - With routing
+
+``make tile-views`` writes the tile's LEF and its Liberty views at SS (0.63 V,
+100 C), TT and FF into ``build/dpd_tile/views/`` from the placed tile. They are
+timing models of mode ``func`` with placement parasitics and an ideal clock,
+so their arcs will change once the tile has its clock tree and routing. Each
+Liberty view is written in a session with only its corner loaded, from
 constraints without a driving cell on the clock port, so that the FF view keeps
-the fast clock-to-output and the arcs carry no driver delay. A Liberty view leaves
-out the paths inside the block. For flat timing, read the top and tile netlists,
-then each SPEF, the tile's once for each copy with ``-path u_tile0`` to
-``-path u_tile7``.
+the fast clock-to-output and the arcs carry no driver delay. A Liberty view
+leaves out the paths inside the block.
+
+There is no ``make views`` for the top yet. Once routing exists it will build
+the top's views into ``build/abancay_dpd/views/`` and the tile's layout,
+netlist and parasitics next to the tile's views. For flat timing you will then
+read the top and tile netlists, then each SPEF, the tile's once for each copy
+with ``-path u_tile0`` to ``-path u_tile7``.
 
 The SRAMs are the kit macros ``fakeram_256x64``, ``fakeram7_256x32`` (two) and
 ``fakeram7_64x28``. The kit has a LEF and a typical-only Liberty for each, and
-no layout. The GDS holds them as empty cells of those names, so you must merge
-your own SRAM layouts in their place. The timing figures on paths into and out
-of the SRAMs is an estimate, because their Liberty is typical-only.
+no layout. The block's GDS will hold them as empty cells of those names, so you
+must merge your own SRAM layouts in their place. Timing figures on paths into
+and out of the SRAMs are estimates, because their Liberty is typical-only.
 
 Outline and pins
 ----------------
@@ -57,31 +83,38 @@ West            ``sym_data``, ``sym_valid``, ``sym_ready``, ``lb_err``, ``lb_val
                 the register port, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``,
                 ``scan_en``, ``scan_in``, ``scan_out`` (237 pins on M4 and M6)
 North           ``dac_code[383:0]`` on M5. Codes ``6k`` to ``6k+5`` sit above tile ``k``,
-                whose origin is at x = 55.104 + 51.264k um.
+                whose origin is at x = 63.168 + 61.056k um.
 South, east     No pins
 ==============  =============================================================================
 
-The pins lie on the 0.192 um grid that M4 to M7 share. Signals are routed up
-to M7 inside the outline, so you cannot route over the block.
+The west pins above the clock corridor (203) carry the symbols, errors, register
+port, ``rst_n`` and scan chains 16 to 18. Those in front of the SRAMs are on M6
+and the others on M4. The 34 pins in front of the corridor carry ``clk``,
+``scan_en`` and scan chains 0 to 15 on M4. The pins lie on the 0.192 um grid
+that M4 to M7 share. Signals are routed up to M7 inside the outline, so you
+cannot route over the block.
 
 Power
 -----
 
 The supplies are ``VDD`` and ``VSS``. Inside the outline, M8 and M9 carry the
 block's mesh, which lands on M7 straps over the whole die. The pins are the
-M9 straps. Connect your bumps or your upper grid to them with a bump pitch of at
-most 40 um for each rail and a column of bumps over the SRAMs at the west end, as
-the block's IR analysis assumes. The static IR budget inside the block is 3% of
+M9 straps. The block's IR analysis assumes 16 um bump pads on a 40 um grid for
+each rail, the VSS grid offset from the VDD grid by 20 um in x and y, and the
+first VDD column over the SRAMs at the west end (x = 8.36 um). Connect your
+bumps or your upper grid to the M9 straps at least that densely. The static IR budget inside the block is 3% of
 the supply (0.5% in a tile and 2.5% in the top). Your grid's drop down to the M9
 straps comes on top of that.
 
 Clocks
 ------
 
-The insertion delay from the ``clk`` pin to every flop, tiles included, is at
-most 595 ps at SS, and the skew over all flops is within 100 ps. Balance your
-encoder's and transmitter's flops to the measured insertion that the README
-gives. The block's port registers lie within 30 ps of their mean arrival, and
+The insertion delay from the ``clk`` pin to every flop, tiles included, is
+budgeted at most 595 ps at SS, and the skew over all flops within 100 ps. The
+clock tree is not built yet, so plan your encoder's and transmitter's flops for
+up to 595 ps and balance them to the measured insertion once it is reported.
+Tile 7's clock pin is about 520 um from the west edge, which makes it the
+longest branch. The block's port registers lie within 30 ps of their mean arrival, and
 the port budgets below count from that mean.
 
 ``reg_clk`` is asynchronous to ``clk``. All crossings between them are inside
@@ -105,7 +138,11 @@ Ports                                           Input (ps)    Output (ps)  Clock
 ``reg_req``, ``reg_we``, ``reg_addr``,          4,000         4,000        ``reg_clk``    ``func``
 ``reg_wdata``, ``reg_ack``, ``reg_rdata``
 ``scan_en``, ``scan_in``, ``scan_out``          2,000         2,000        both           ``shift``
+``scan_en``, ``scan_in``, ``scan_out``          100           100          both           ``func``
 ==============================================  ============  ===========  =============  ===========
+
+The scan ports carry no data in ``func``. Their 100 ps keeps their paths timed,
+and you need not meet it while ``scan_en`` is held at 0.
 
 Neighbours
 ----------
@@ -164,9 +201,20 @@ Scan
 ~~~~
 
 ``scan_en`` must be 0 in functional operation. In shift it is 1, the clock
-gates pass the clock and the 19 chains shift at up to 100 MHz. Chains ``2k``
-and ``2k+1`` run through tile ``k``, chains 16 and 17 through the top's ``clk``
-flops and chain 18 through its ``reg_clk`` flops. After scan test, assert both
+gates pass the clock and the 19 chains shift at up to 100 MHz. Chains 16 to
+18 are timed on their own clocks, so both clocks must pulse in shift.
+
+============  ===========  ===============================  ==============
+Chains        Clock        Flops                            Length
+============  ===========  ===============================  ==============
+``2k``,       ``clk``      Tile ``k``                       1,453
+``2k+1``
+16, 17        ``clk``      The top's ``clk`` flops          1,339
+18            ``reg_clk``  The top's ``reg_clk`` flops      106
+============  ===========  ===============================  ==============
+
+The lengths are those of the placed design and may change slightly with hold
+repair. A full load takes 1,453 shift cycles. After scan test, assert both
 resets before functional use, because shift leaves the registers in an
 arbitrary state.
 

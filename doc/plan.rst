@@ -17,10 +17,15 @@ Levels and units
 The block is hardened as two levels. Eight copies of one tile (``dpd_tile``)
 each correct six symbols of the word, and the top (``abancay_dpd``) holds the
 input, the adaptation and the register port. The tiles are instanced as
-``u_tile0`` to ``u_tile7``, west to east, all in orientation R0. The kernel
-memory ``M`` is the package parameter ``KERNEL_MEMORY``, set to 4 from trial
-synthesis (10 Volterra terms, 81 coefficient entries). The RTL accepts 3 to 5
-without change to throughput.
+``u_tile0`` to ``u_tile7``, west to east, all in orientation R0.
+
+The kernel memory ``M`` is the package parameter ``KERNEL_MEMORY``. It was set
+to 5 from trial synthesis of the tile with the project's synthesis script
+(``flow/common/synth.tcl``, SS corner, LVT, 903 ps), which gave 21,103 cells at
+``M`` = 4 and 25,826 at ``M`` = 5. The value 5 is the nearer to the planned
+26,000 cells. It gives 15 Volterra terms, 86 coefficient entries and four
+previous symbols at each tile boundary. The RTL accepts 3 to 5 without change to
+throughput.
 
 ======  ================  ================================  ======================================
 Level   Module            Sign-off configuration            Locked limits
@@ -70,8 +75,9 @@ Sizes
 The requirements plan about 26,000 cells a tile and about 12,000 in the top,
 220,000 in all with eight tiles. The locked limits give the planned counts as
 52,000 and 24,000 cells, twice these figures, and the floorplan below is sized
-from the requirements' figures. At 0.12 um\ :sup:`2` a cell, a tile holds about
-3,120 um\ :sup:`2` of cells and the top about 1,440 um\ :sup:`2`.
+from the requirements' figures. Placement showed about 0.13 um\ :sup:`2` a
+cell, not the 0.12 um\ :sup:`2` first assumed, so both outlines are sized from
+the placed area (see `Floorplan`_).
 
 Clocks and modes
 ----------------
@@ -87,8 +93,9 @@ Both clocks have 27 ps of setup and 8 ps of hold uncertainty. Mode ``func``
 holds ``scan_en`` at 0 and mode ``shift`` holds it at 1. The tile has only
 ``clk``. The ``reg_clk`` flip-flops have a scan chain of their own, so no clock
 mux is needed in shift. The crossings between ``clk`` and ``reg_clk`` and the
-asynchronous reset inputs are bounded by a ``set_max_delay`` of at most 903 ps,
-with hold not checked, and the constraints give the reason for each.
+asynchronous reset inputs are bounded by a ``set_max_delay`` of 903 ps without
+clock latency, with hold not checked, and the constraints give the reason for
+each.
 
 Resets
 ------
@@ -124,8 +131,8 @@ allows 16, which leaves room for a first sample that the synchronizer misses.
 
 The register port must also see a core reset through its own synchronizer on
 ``reg_clk``. A pulse of 4 ``reg_clk`` periods (32 ns) is sampled at least three
-times away from its edges whatever its phase, so the port cannot miss it. That is
-35.4 ``clk`` cycles, so the minimum length of ``rst_n`` is rounded up to 40
+times away from its edges whatever its phase, so the port cannot miss it. That
+is 35.4 ``clk`` cycles, and the minimum length of ``rst_n`` is rounded up to 40
 ``clk`` cycles (36.1 ns), which covers both the 12 cycles of the core and the 4
 ``reg_clk`` cycles of the port. The minimum length of ``reg_rst_n`` is 4
 ``reg_clk`` cycles: two for the synchronizer, one to reset the port's registers
@@ -143,13 +150,13 @@ Datapath
 --------
 
 Symbol ``i`` of a word is ``sym_data[2i+1:2i]``, and symbol 0 is the earliest.
-Tile ``k`` computes the codes of symbols ``6k`` to ``6k+5``. Each lane needs the
-window ``x[n-3]`` to ``x[n+3]`` (from ``x[n-4]`` when ``M`` is 5), so a tile
-needs the last three symbols of the slice to its west (four at ``M`` = 5) and
-the first three of the slice to its east, each with its word valid bit. Lanes
-form products from levels only (``x`` is one of -3, -1, 0, +1, +3), so each term
-is a shift-and-add selection of a coefficient and no multiplier is built. The
-sums are exact and fit 18 signed bits.
+Tile ``k`` computes the codes of symbols ``6k`` to ``6k+5``. At ``M`` = 5 each
+lane needs the window ``x[n-4]`` to ``x[n+3]``, so a tile needs the last four
+symbols of the slice to its west and the first three of the slice to its east,
+each with its word valid bit. Lanes form products from levels only (``x`` is one
+of -3, -1, 0, +1, +3), so each term is a shift-and-add selection of a
+coefficient and no multiplier is built. The sums are exact and fit 18 signed
+bits.
 
 A cycle without an accepted word enters a squelch word, so the pipeline never
 stalls and the latency is constant. The word valid bit travels with each slot,
@@ -174,11 +181,11 @@ Tail        ``[118:112]``       Symbols 0 to 2 of the next word at ``[117:112]``
 A tile uses its slot 0 and drives east slot ``s`` from its own slot ``s+1``, and
 east slot 7 from its own slot 0. The tail passes through unchanged. The
 boundary bundles come straight from the feedthrough register.
-``east_prev_out`` carries the last symbols of slot 0 (oldest at ``[1:0]``, valid
-at bit ``2*PREV_SYMBOLS``) and ``west_next_out`` its first three (valid at bit
-6). Tile 0's previous symbols come from the feeder. Tile 7's next symbols come
-from its own tail output, which the top ties back to its ``east_next_in`` in the
-east channel.
+``east_prev_out[8:0]`` carries the last four symbols of slot 0 (oldest at
+``[1:0]``, valid at bit 8) and ``west_next_out[6:0]`` its first three (valid at
+bit 6). Tile 0's previous symbols come from the feeder. Tile 7's next symbols
+come from its own tail output, which the top ties back to its ``east_next_in``
+in the east channel.
 
 Pre-skew
 ~~~~~~~~
@@ -205,22 +212,30 @@ Edge       Where         What
                          hops
 10         tile          Boundary registers catch both neighbours' symbols, the own slot is
                          delayed to match, and the active bank loads on a commit
-11         tile          Lane stage 1 reads the active bank, selects the terms and reduces
-                         them to partial sums
-12         tile          Lane stage 2 adds the partial sums
-13         tile          Lane stage 3 rounds, saturates and registers the code on
+11         tile          Lane stage 1 reads the active bank, selects the 24 terms and
+                         reduces them with 3:2 compressors to eight partial sums
+12         tile          Lane stage 2 reduces the eight partial sums to two
+13         tile          Lane stage 3 adds, rounds, saturates and registers the code on
                          ``dac_code``
 =========  ============  ====================================================================
 
-The latency is 13 cycles against the bound of 18. The eight hops and the commit
-load take fixed edges, so the 5 spare cycles can only go to the lane stages.
-Only stage 1 reads the active bank, because the bank may switch for word
-``N+1`` at edge 10 while word ``N`` is still in stages 2 and 3.
+The 24 terms are the 7 linear and 15 Volterra terms, the table term and the
+rounding constant. A negated term enters as its one's complement, and its
+missing 1 is added in a free carry bit of a compressor. The latency is 13 cycles
+against the bound of 18. The eight hops and the commit load take fixed edges,
+so the 5 spare cycles can only go to the lane stages. Only stage 1 reads the
+active bank, because the bank may switch for word ``N+1`` at edge 10 while word
+``N`` is still in stages 2 and 3.
+
+The first split of the lane put five compressor levels in stage 1 and left
+stage 3 with little more than the saturation, and stage 1 did not meet 903 ps
+at SS after placement. Stopping stage 1 at eight partial sums moves the rest of
+the reduction into stage 2 and leaves stage 3 the final add.
 
 Coefficient set and commit
 --------------------------
 
-The set has ``7 + M(M+1)/2 + 64`` signed 10-bit entries (81 at ``M`` = 4). The
+The set has ``7 + M(M+1)/2 + 64`` signed 10-bit entries (86 at ``M`` = 5). The
 master copy is kept in the top. A write leaves the coefficient master as one
 chain word (valid at bit 17, entry at ``[16:10]``, data at ``[9:0]``) on
 ``west_coef_in`` of tile 0. Each tile registers the word once, writes its shadow
@@ -259,17 +274,21 @@ Capture    256 + ``D`` (at      256 words with their valid bits into the 256x64 
                                 written to 0, since that SRAM is idle.
 Walk       1,024                4 cycles per captured word, one table read-modify-write
                                 per sample with read and write in alternate cycles
-Update     about 100            ``sat10(c - ((S + r) >> MU))`` for each entry, 81 chain
+Update     about 100            ``sat10(c - ((S + r) >> MU))`` for each entry, 86 chain
                                 writes, then a commit
 =========  ===================  ==========================================================
 
-A block takes under 1,450 cycles (319 + 1,024 + about 100). Sample 0 of each
-error pair belongs to symbol 12 of its word and sample 1 to symbol 36. Their
-windows (``x[n-4]`` to ``x[n+3]`` at most) run over symbols 8 to 15 and 32 to 39,
-so no window leaves its word and the capture never needs a neighbouring word.
-The samples of a squelched word and the pairs with ``lb_valid`` = 0 is
-skipped. The sums are 19 bits for the linear entries, 21 for the Volterra entries
-and 18 for the table, which is stored in 28-bit words.
+A block takes under 1,450 cycles (319 + 1,024 + about 100). The capture
+registers each word one stage after the port, so the error pair passes two
+register stages to stay level with it. A word entered at edge ``c`` is then
+paired with the errors sampled at edge ``c + D``, as the interface requires.
+
+Sample 0 of each error pair belongs to symbol 12 of its word and sample 1 to
+symbol 36. Their windows (``x[n-4]`` to ``x[n+3]``) run over symbols 8 to 15 and
+32 to 39, so no window leaves its word and the capture never needs a
+neighbouring word. The samples of a squelched word and the pairs with
+``lb_valid`` = 0 are skipped. The sums are 19 bits for the linear entries, 21
+for the Volterra entries and 18 for the table, which is stored in 28-bit words.
 
 A register-port COEF or COMMIT write while the engine is busy is acknowledged,
 dropped and sets the sticky ``DROPPED`` bit, so the tiles never see a set that
@@ -286,87 +305,109 @@ of the north edge.
 Tile size
 ~~~~~~~~~
 
-At 58% utilization the tile's 3,120 um\ :sup:`2` of cells need 5,380
-um\ :sup:`2`. The tile is 430 rows of 0.27 um high (116.1 um), so it must be
-5,380 / 116.1 = 46.34 um wide, which is rounded up to 860 sites of 0.054 um
-(46.44 um). The tile is then 46.44 x 116.1 um and its planned utilization is
-3,120 / 5,392 = 57.9%. Hold buffers (about 450) and scan growth are not in that
-figure, so the width is derived again from the measured cell area at RTL
-freeze. At ``M`` = 5 (about 2,600 more cells) the tile would be about 51 um wide,
-the tile pitch would grow to 55.872 um and the die to about 502 um, and the
-clock budget would have to be derived again.
+The tile is 430 rows of 0.27 um high (116.1 um). Its core stops one row short
+of the north and south edges, so the rows span 115.56 um. Placed at ``M`` = 5
+after scan swap and setup repair, the tile holds 3,649 um\ :sup:`2` of cells
+and taps, which filled 68% of the first planned width of 46.44 um.
 
-Placement
-~~~~~~~~~
+The clock tree and about 450 hold buffers still have to fit under the 58%
+target, and about 2 points of the core are kept for them. The placed area must
+therefore stay near 56%, which needs 3,649 / 0.56 / 115.56 = 56.4 um of width.
+The tile is made 1,040 sites of 0.054 um wide (56.16 um), which gives
+3,649 / (56.16 x 115.56) = 56.2% after placement. The tile is then 56.16 x
+116.1 um.
+
+Top size
+~~~~~~~~
+
+The top region holds the top's own placed cells (1,935 um\ :sup:`2`) and the
+four SRAMs (1,492 um\ :sup:`2`: 16.72 x 42, two of 8.36 x 42 and 14.63 x 6 um),
+3,427 um\ :sup:`2` in all. At 52% that needs 6,590 um\ :sup:`2`, or 56.1 um of
+width at 117.504 um. The region is made 58.344 um wide, which gives 50.0% and
+leaves about 2 points for the clock tree and the feeder's hold delay cells.
+The first planned region of 50.28 um would have been filled to 58.2%.
+Utilization counts the SRAMs as placed area and is measured over the top region.
+The corridor holds only clock buffers, repeaters and routing and is reported as
+a figure of its own.
+
+Grid and outline
+~~~~~~~~~~~~~~~~
+
+M4 and M6 (horizontal) have pitches of 0.048 and 0.064 um, and M5 and M7
+(vertical) the same, so all four share a 0.192 um grid. Every origin and pitch
+is a whole number of grid steps, so tile pins at the same offset lie on a track
+of the top in every tile.
+
+The tile pitch is the tile width plus a channel of at least 4.824 um, rounded
+up to the grid::
+
+    pitch = ceil((56.16 + 4.824) / 0.192) x 0.192 = 318 x 0.192 = 61.056 um
+
+The channels between tiles are then 61.056 - 56.16 = 4.896 um. Tile 0 sits one
+4.824 um channel east of the top region, at x = 58.344 + 4.824 = 63.168 um (329
+steps). Tile 7 ends at 63.168 + 7 x 61.056 + 56.16 = 546.72 um. The die width is
+that edge plus at least 5 um, rounded up to the grid (2,874 steps, 551.808 um),
+which leaves an east channel of 5.088 um. The die height is 640 steps
+(122.88 um), the corridor 28 steps (5.376 um), and the tiles' north edges are
+122.88 - 5.376 - 116.1 = 1.404 um below the die edge.
 
 =====================  =====================  ====================================================
 Region                 Size (um)              Place
 =====================  =====================  ====================================================
-Die                    465.408 x 122.88
-Clock corridor         465.408 x 5.376        South edge, full width
-Top region             about 50.3 x 117.504   West end, above the corridor
-Channel to tile 0      about 4.8              Between the top region and tile 0
-Tile ``k``             46.44 x 116.1          Origin (55.104 + 51.264k, 5.376), orientation R0
-Channel                4.824                  Between tiles (51.264 - 46.44)
-East channel           5.016                  East of tile 7, for the tail tie-back
+Die                    551.808 x 122.88
+Clock corridor         551.808 x 5.376        South edge, full width
+Top region             58.344 x 117.504       West end, above the corridor
+Channel to tile 0      4.824                  Between the top region and tile 0
+Tile ``k``             56.16 x 116.1          Origin (63.168 + 61.056k, 5.376), orientation R0
+Channel                4.896                  Between tiles
+East channel           5.088                  East of tile 7, for the tail tie-back
 =====================  =====================  ====================================================
 
-M4 and M6 (horizontal) have pitches of 0.048 and 0.064 um, and M5 and M7
-(vertical) the same, so all four share a 0.192 um grid. The die height (640
-grid steps), the corridor (28), the origin of tile 0 (287) and the tile pitch
-(267) are whole multiples of it, so tile pins at the same offset lie on a
-track of the top. Tile 7 ends at x = 460.392 um, which leaves the 5.016 um east
-channel, and the tiles' north edges are 1.404 um below the die edge.
-
-The top region holds 1,440 um\ :sup:`2` of cells and 1,492 um\ :sup:`2` of SRAM
-(16.72 x 42, two of 8.36 x 42 and 14.63 x 6 um). At 52% that needs 5,640
-um\ :sup:`2`, or 48.0 um of width at 117.504 um. The region is about 50.3 um
-wide, which gives 49.6% at the planned count and leaves about 140 um\ :sup:`2`
-for the feeder's hold delay cells and scan growth. Utilization counts the SRAMs
-as placed area and is measured over the top region. The corridor holds only
-clock buffers and routing and is reported as a figure of its own.
-
-The SRAMs are placed in the west part of the top region and mirrored, so that
-their pins (all on each macro's west edge, on M4) face the logic to their east.
-They block M1 to M4 only, so the west-edge ports beside them are on M6. Their
-clock pins are on the top's branch of the ``clk`` tree. The feeder's output
-registers sit at the east edge of the top region, level with tile 0's west pins.
+The SRAMs are placed in the west part of the top region and mirrored (MY), so
+that their pins (all on each macro's west edge in the kit, on M4) face the logic
+to their east. The symbol SRAMs and the table sums are stacked on the west edge,
+and the error SRAM stands east of the high symbols. The SRAMs block M1 to M4
+only, so the west-edge ports beside them are on M6. Their clock pins are on the
+top's branch of the ``clk`` tree. The registers that launch into tile 0's west
+pins are placed at the east edge of the top region, each level with its pin.
 The channels hold no cells.
 
 Pin plan
 ~~~~~~~~
 
-============  ================================================================  ======
-Edge          Pins                                                              Layers
-============  ================================================================  ======
-Top, west     ``sym_*``, ``lb_*``, ``reg_*``, ``clk``, ``rst_n``, ``reg_clk``,  M4, M6
-              ``reg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-              (237 pins)
-Top, north    ``dac_code[383:0]``, each straight above its tile pin             M5
-Tile, west    ``west_sym_in``, ``west_prev_in``, ``west_coef_in``,              M4, M6
-              ``west_rst_in``, ``west_next_out`` (152 pins)
-Tile, east    ``east_sym_out``, ``east_prev_out``, ``east_coef_out``,           M4, M6
-              ``east_rst_out``, ``east_next_in`` (152 pins)
-Tile, north   ``dac_code[47:0]``, each code above its lane                      M5
-Tile, south   ``clk``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``         M5
-============  ================================================================  ======
+=================  ================================================================  ======
+Edge               Pins                                                              Layers
+=================  ================================================================  ======
+Top, west          ``sym_*``, ``lb_*``, ``reg_*``, ``rst_n``, ``reg_clk``,           M4, M6
+(top region)       ``reg_rst_n``, scan ports 16 to 18 (203 pins)
+Top, west          ``clk``, ``scan_en``, scan ports 0 to 15 (34 pins)                M4
+(corridor)
+Top, north         ``dac_code[383:0]``, each straight above its tile pin             M5
+Tile, west         ``west_sym_in``, ``west_prev_in``, ``west_coef_in``,              M4, M6
+                   ``west_rst_in``, ``west_next_out`` (154 pins)
+Tile, east         ``east_sym_out``, ``east_prev_out``, ``east_coef_out``,           M4, M6
+                   ``east_rst_out``, ``east_next_in`` (154 pins)
+Tile, north        ``dac_code[47:0]``, each code above its lane                      M5
+Tile, south        ``clk``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``         M5
+=================  ================================================================  ======
 
 One pin-order script places the tile's west and east pins, so that each pair
 that a channel joins sits at the same y offset on facing edges and crosses the
 channel straight. The 7 tail bits of ``east_sym_out`` and the 7 pins of
 ``east_next_in`` are on M6 next to each other, and the top joins them for tile 7
-in the east channel. A tile-to-tile net is then about 4.8 um long, against the
+in the east channel. A tile-to-tile net is then about 4.9 um long, against the
 15 um limit.
 
 Clock tree
 ----------
 
 The clock enters at the west edge and runs along the corridor as a buffered
-trunk to the middle of the row (x of about 258 um). A three-level balanced tree
-then drives the eight tile ``clk`` pins from below. Each leaf is about 437 um of
-wire from the west edge, the same as the far tile. The top's flops and the SRAM
-clock pins hang on a branch that is padded to the mean arrival of the tile
-flops, at SS and at FF.
+trunk to the middle of the tile row (x of about 305 um). A three-level balanced
+tree then drives the eight tile ``clk`` pins from below. Each tile's clock pin
+is at the middle of its south edge, so tile 7's pin lies about 520 um from the
+west edge, and every leaf of the balanced tree carries about that much wire.
+The top's flops and the SRAM clock pins hang on a branch that is padded to the
+mean arrival of the tile flops, at SS and at FF.
 
 ================================= ============
 Item (SS, 0.63 V, 100 C)          Budget (ps)
@@ -378,11 +419,17 @@ Insertion cap                      595
 ================================= ============
 
 The 530 ps of tree grow to 557 ps with the 5% late derate, which leaves 38 ps
-below the cap. Tile pins must arrive within 15 ps of each other and the flops
-of a tile within 40 ps of each other, so all tile flops lie within 55 ps. The
-top's branch is matched to their mean, and the whole block then stays within
-100 ps of skew as long as the top's flops widen that span by no more than
-45 ps. The port registers must stay within 30 ps of their mean arrival.
+below the cap. The 300 ps to a tile pin was set for about 450 um of wire to the
+far tile. The wider tile moves that pin to about 520 um, so the top's share of
+the budget is at greater risk, and the 38 ps left after derate must absorb the
+extra trunk delay. Insertion to tile 7 is the first figure to check once the
+tree is built.
+
+Tile pins must arrive within 15 ps of each other and the flops of a tile within
+40 ps of each other, so all tile flops lie within 55 ps. The top's branch is
+matched to their mean, and the whole block then stays within 100 ps of skew as
+long as the top's flops widen that span by no more than 45 ps. The port
+registers must stay within 30 ps of their mean arrival.
 
 Tile-to-tile paths run register to register. Tiles 3 and 4 split at the
 root of the tree, where the clock path that two tiles do not share is about
@@ -406,29 +453,42 @@ Loopback errors               500                         ``clk``
 ``dac_code``                                400           ``clk``
 Register port                 4,000         4,000         ``reg_clk``
 Scan (mode ``shift``)         2,000         2,000         both
+Scan (mode ``func``)          100           100           both
 ============================= ============= ============= ============================
+
+The scan ports carry no data in ``func``. They get a nominal 100 ps so that
+their paths stay timed in both modes.
+
+Tile budgets
+~~~~~~~~~~~~
 
 The tile is timed as a partition with budgets of its own.
 
 ================================================ ========== ==========
 Tile ports                                       Max (ps)   Min (ps)
 ================================================ ========== ==========
-Neighbour inputs (``west_sym_in``,               300        -60
+Neighbour inputs (``west_sym_in``,               350        -60
 ``west_prev_in``, ``east_next_in``,
 ``west_coef_in``, ``west_rst_in``)
-Neighbour outputs (``east_sym_out``,             703        0
+Neighbour outputs (``east_sym_out``,             653        0
 ``east_prev_out``, ``west_next_out``,
 ``east_coef_out``, ``east_rst_out``)
 ``dac_code``                                     450        0
+Scan ports, mode ``func``                        100        0
+Scan ports, mode ``shift``                       2,000      0
 ================================================ ========== ==========
 
-An output delay of 703 ps leaves 903 - 703 = 200 ps, uncertainty included, for
-the clock-to-output and the wire to the tile's pin. The input and output budgets
-add up to 1,003 ps, 100 ps more than the period, and the 27 ps setup uncertainty
-is charged at both ends. A path that just meets both budgets therefore still has
-127 ps in the flat analysis for the channel wire (a few ps over 4.8 um), the
-arrival difference between the two tiles' registers (up to 40 ps) and the
-derate on the clock paths that the tiles do not share.
+An output delay of 653 ps leaves 903 - 653 = 250 ps, uncertainty included, for
+the clock-to-output and the wire to the tile's pin. The output path needs that
+much because the own slot's register drives both the east outputs and
+``west_next_out``, which leaves on the west edge 56 um away, so one of its pins
+is always across the tile. The input and output budgets add up to
+350 + 653 = 1,003 ps, which leaves 100 ps over the period for the channel wire
+(a few ps over 4.9 um) and the arrival difference between the two tiles'
+registers (up to 40 ps). The flat analysis charges the 27 ps setup uncertainty
+once where the two budgets charge it twice, so a path that just meets both
+budgets still has 127 ps there, which also covers the derate on the clock paths
+that the tiles do not share.
 
 A minimum input delay of -60 ps makes each input path 60 ps longer at FF than
 its own hold check needs. That covers the 20 ps of derate on about 200 ps of
@@ -448,16 +508,22 @@ Power
 The tile has M1 and M2 rails with M5 and M6 straps, and its supply pins are on
 M6. The top adds its own rails and M5 and M6 straps in the top region and the
 corridor, M7 straps over the whole die that land on the tiles' M6 straps, and an
-M8 and M9 mesh. The sources for IR analysis are the bumps of each rail, 40 um
-apart, with a column of bumps over the SRAMs. Each bump is given as points along
-the M9 straps under its pad.
+M8 and M9 mesh. The top's M6 straps follow the tiles' own M6 pattern, so they
+line up across the row.
+
+The sources for IR analysis are the bumps. Each rail has 16 um pads on a 40 um
+grid, and the VSS grid is offset from the VDD grid by 20 um in x and in y. The
+first VDD column stands over the SRAMs. Each bump is given to the analysis as
+points along the M9 straps of its rail under its pad, which
+``flow/top/sources.tcl`` writes (``make top-sources``).
 
 The 3% static IR budget is split as 0.5% in the tile and 2.5% in the top,
 because a tile's drop adds to the top's drop at the tile's supply pins. The
 256-word SRAMs draw 3 mW each and the 64x28 draws 1 mW. Their 10 mW in about
-5,900 um\ :sup:`2` of top region make 1.7 W/mm\ :sup:`2`, which is estimated to
-take about 1.8% alone at the 40 um bump pitch, so the top's share cannot be
-smaller.
+5,900 um\ :sup:`2` of the first planned top region make 1.7 W/mm\ :sup:`2`,
+which is estimated to take about 1.8% alone at the 40 um bump pitch, so the
+top's share cannot be smaller. The wider region of 6,856 um\ :sup:`2` lowers
+that density to about 1.5 W/mm\ :sup:`2`.
 
 Scan and clock gating
 ---------------------
@@ -468,19 +534,22 @@ enable is ``scan_en``, so the gates pass the clock in shift. The SRAM clock
 pins are not gated. Their chip enables are used instead.
 
 The chains are stitched by placement after synthesis, so ``scan_out`` is 0 in
-the RTL. No chain ends on the first stage of a synchronizer.
+the RTL. No chain ends on the first stage of a synchronizer. The lengths below
+are those of the placed design at ``M`` = 5.
 
-========== ================= =================================================
-Chains     Clock             Contents
-========== ================= =================================================
-``2k``,    ``clk``           Tile ``k``, stitched inside the tile
-``2k+1``
-16, 17     ``clk``           The top's ``clk`` flops
-18         ``reg_clk``       The top's ``reg_clk`` flops
-========== ================= =================================================
+============  ===========  ===============================  ==============
+Chains        Clock        Contents                         Flops a chain
+============  ===========  ===============================  ==============
+``2k``,       ``clk``      Tile ``k``, stitched inside the  1,453
+``2k+1``                   tile (2,906 scan flops)
+16, 17        ``clk``      The top's ``clk`` flops, split   1,339
+                           by x
+18            ``reg_clk``  The top's ``reg_clk`` flops      106
+============  ===========  ===============================  ==============
 
 There are 19 chains in all (8 x 2 + 3), shifted at 100 MHz. The top routes each
-chain end to its west-edge scan port through the corridor.
+tile chain end to its west-edge scan port through the corridor. A full load of
+the longest chain takes 1,453 shift cycles (14.5 us).
 
 Estimates
 ---------
@@ -494,23 +563,27 @@ derate on the SRAM cells for this reason.
 Measured by the project's own scripts
 -------------------------------------
 
-The sign-off command measures most targets. The project's own scripts measure the
-rest.
+The sign-off command measures most targets. The project's own scripts measure
+the rest. ``make check-floorplan`` (``scripts/check_floorplan.py``) checks the
+placed tile and top. The other scripts come with the clock tree and routing.
 
-================================================= =================================
-Target                                            Limit
-================================================= =================================
-Utilization, tile and top region                  58% and 52%
-Channel width between tiles                       at most 10 um
-Clock insertion over the flat design              at most 595 ps
-Clock skew over the flat design                   within 100 ps
-SLVT share of cells                               at most 25%
-Tile-to-tile pin pairs                            aligned within one track
-Tile-to-tile net length                           under 15 um
-Flat timing across the hierarchy                  setup and hold at SS and FF
-Scan shift through every chain                    19 chains
-Four-state reset simulation                       no unknown control output
-Latency from symbol to code                       constant, at most 18 cycles
-Pin sides, keep-outs, macro orientation,          as in this plan
+================================================= ================================= ===========================
+Target                                            Limit                             Measured by
+================================================= ================================= ===========================
+Utilization, tile and top region                  58% and 52%                       ``check-floorplan``
+Channel width between tiles                       at most 10 um                     ``check-floorplan``
+Tile origins, pitch and orientation               on the 0.192 um grid, R0          ``check-floorplan``
+Tile-to-tile pin pairs                            aligned within one track          ``check-floorplan``
+Pin sides and layers, SRAM orientation,           as in this plan                   ``check-floorplan``
+keep-outs, ``dac_code`` above its tile pin,
 routing layers (M6 tile, M7 top)
-================================================= =================================
+Scan chains from port to port, by clock           19 chains                         ``check-floorplan``
+SLVT share of cells                               at most 25%                       Placement summary
+Latency from symbol to code                       constant, at most 18 cycles       Bench run ``workload``
+Tile-to-tile net length                           under 15 um                       Planned, after routing
+Clock insertion over the flat design              at most 595 ps                    Planned, after the tree
+Clock skew over the flat design                   within 100 ps                     Planned, after the tree
+Flat timing across the hierarchy                  setup and hold at SS and FF       Planned, after routing
+Scan shift through every chain                    19 chains                         Planned
+Four-state reset simulation                       no unknown control output         Planned
+================================================= ================================= ===========================
