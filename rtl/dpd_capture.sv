@@ -54,7 +54,9 @@ module dpd_capture import dpd_pkg::*; (
   // Register the word and the error pair. The word arrives one register
   // later than the port, so the error pair takes two stages to stay aligned
   // with it and a loop delay of 0 pairs a word with the errors of its own edge.
-  always_ff @(posedge gated_clk) begin
+  // These stages run on the free clock, because the first word's errors are
+  // sampled before the gate opens at the start of a block.
+  always_ff @(posedge clk) begin
     if (rst) begin
       word <= '0;
       word_is_valid <= 1'b0;
@@ -73,7 +75,7 @@ module dpd_capture import dpd_pkg::*; (
   end
 
   // Delay the word valid by the loop delay
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (rst)
       valid_line <= '0;
     else

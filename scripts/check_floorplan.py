@@ -46,7 +46,8 @@ def on_grid(value):
 
 db = odb.dbDatabase.create()
 if not os.path.isfile(args.odb):
-    sys.exit(f"check_floorplan: no database {args.odb}")
+    print(f"check_floorplan: no database {args.odb}", flush=True)
+    os._exit(2)
 odb.read_db(db, args.odb)
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
@@ -303,4 +304,6 @@ if args.level == "top":
     check("chain_domains", not mixed, f"top chains 16 and 17 on clk, 18 on reg_clk; wrong {mixed}")
 
 print(f"check_floorplan: {len(failures)} failed {failures}" if failures else "check_floorplan: all passed", flush=True)
-sys.exit(1 if failures else 0)
+# Leave through os._exit, because OpenROAD's Python turns SystemExit into a failure.
+sys.stdout.flush()
+os._exit(1 if failures else 0)

@@ -23,6 +23,7 @@ module abancay_dpd_tb;
   localparam int ACK_BOUND_HELD = 24;
   localparam real REG_PERIOD = 8.0;
   localparam real REG_HALF = 4.0;
+  localparam real REG_START = 3.137;
   localparam real NEVER = 1.0e18;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -116,7 +117,7 @@ module abancay_dpd_tb;
 
   // The odd start keeps reg_clk edges away from clk edges at the start
   initial begin
-    #3.137;
+    #(REG_START);
     forever begin
       reg_clk = 1'b1;
       #(REG_HALF) reg_clk = 1'b0;
@@ -168,10 +169,13 @@ module abancay_dpd_tb;
   int replay_set = 0;
   int replay_wanted = 0;
   bit errors_random = 1'b1;
-  int gate_origin = 0;
-  int gate_period = 0;
-  int gate_first = 0;
-  int gate_last = 0;
+  int error_span = 0;
+  int error_chance = 0;
+  int error_bias = 0;
+  int error_delay = 0;
+  int bias_sign = 1;
+  int quiet_from = 0;
+  int quiet_until = 0;
 
   logic [103:0] file_words [0:1023];
   logic [383:0] file_codes [0:1023];
@@ -190,6 +194,11 @@ module abancay_dpd_tb;
   int block_start [MAX_BLOCKS];
   int block_switch [MAX_BLOCKS];
   int candidates [MAX_CANDIDATES][ENTRIES];
+  int candidate_sums [MAX_CANDIDATES][ENTRIES];
+  int mu_blocks [16];
+  int mu_rounded [16];
+  int table_moved = 0;
+  int forced_blocks = 0;
   bit candidate_alive [MAX_CANDIDATES];
   int candidate_count = 0;
   int candidate_block = -1;
@@ -416,9 +425,11 @@ module abancay_dpd_tb;
   endfunction
 
   function automatic int lms_entry(input int start_value, input int sum, input int mu);
-    int rounding;
+    return lms_entry_rounded(start_value, sum, mu, mu > 0 ? (1 << (mu - 1)) : 0);
+  endfunction
+
+  function automatic int lms_entry_rounded(input int start_value, input int sum, input int mu, input int rounding);
     int value;
-    rounding = mu > 0 ? (1 << (mu - 1)) : 0;
     value = start_value - ((sum + rounding) >>> mu);
     if (value > 511) value = 511;
     if (value < -512) value = -512;
@@ -456,6 +467,7 @@ module abancay_dpd_tb;
       end
       for (int e = 0; e < ENTRIES; e++) begin
         candidates[candidate_count][e] = lms_entry(sets[block_start_set[b]][e], lms_sum[e], block_mu[b]);
+        candidate_sums[candidate_count][e] = lms_sum[e];
       end
       candidate_alive[candidate_count] = 1'b1;
       candidate_count++;
@@ -464,12 +476,29 @@ module abancay_dpd_tb;
 
   function automatic void block_resolved(input int b, input int k);
     int id;
+    int start_value;
+    int other;
+    int rounded;
+    int moved;
     id = block_result[b];
     for (int e = 0; e < ENTRIES; e++) sets[id][e] = candidates[k][e];
     set_known[id] = 1'b1;
     block_start[b] = block_lo[b] + k;
-    $display("lms: block %0d started at edge %0d (window %0d..%0d), its set is in force from word %0d",
-             b, block_start[b], block_lo[b], block_hi[b], block_switch[b]);
+
+    // Count the entries whose update the rounding decides, and the table entries that moved
+    rounded = 0;
+    moved = 0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      start_value = sets[block_start_set[b]][e];
+      other = lms_entry_rounded(start_value, candidate_sums[k][e], block_mu[b], block_mu[b] > 0 ? 0 : 1);
+      if (other != candidates[k][e]) rounded++;
+      if (e >= TABLE_BASE && (candidates[k][e] - start_value > 1 || start_value - candidates[k][e] > 1)) moved++;
+    end
+    mu_blocks[block_mu[b]]++;
+    mu_rounded[block_mu[b]] += rounded;
+    table_moved += moved;
+    $display("lms: block %0d started at edge %0d (window %0d..%0d), its set is in force from word %0d, MU %0d, %0d entries set by the rounding, %0d table entries moved more than one step",
+             b, block_start[b], block_lo[b], block_hi[b], block_switch[b], block_mu[b], rounded, moved);
     for (int e = 0; e < ENTRIES; e++) master[e] = sets[id][e];
   endfunction
 
@@ -551,6 +580,7 @@ module abancay_dpd_tb;
     b = set_block[id];
     if (candidate_block != b) compute_candidates(b, block_delay[b]);
     $display("lms: set of block %0d taken from its first matching update", b);
+    forced_blocks++;
     block_resolved(b, first_alive());
   endfunction
 
@@ -659,11 +689,12 @@ module abancay_dpd_tb;
   task automatic drive_inputs();
     logic [103:0] word;
     logic valid;
-    int position;
+    int level_0;
+    int level_1;
     valid = 1'b0;
     drive_file_index = -1;
     case (traffic)
-      TRAFFIC_FULL: valid = 1'b1;
+      TRAFFIC_FULL: valid = !(edge_count + 1 > quiet_from && edge_count + 1 < quiet_until);
       TRAFFIC_MIXED: valid = $urandom_range(9) != 0;
       TRAFFIC_GAPS: begin
         if (gap_left > 0) begin
@@ -693,10 +724,14 @@ module abancay_dpd_tb;
     endcase
     sym_valid = valid;
     sym_data = (traffic == TRAFFIC_REPLAY && drive_file_index >= 0) ? file_words[drive_file_index][95:0] : {$urandom, $urandom, $urandom};
-    if (gate_period > 0) begin
-      position = (edge_count + 1 - gate_origin) % gate_period;
-      lb_err = {8'($urandom_range(32) - 16), 8'($urandom_range(32) - 16)};
-      lb_valid = position >= gate_first && position <= gate_last;
+    if (error_span > 0 && error_bias != 0) begin
+      level_0 = int'(ent_level[slot(edge_count + 1 - error_delay)][12]);
+      level_1 = int'(ent_level[slot(edge_count + 1 - error_delay)][36]);
+      lb_err = {8'(level_1 > 0 ? error_bias : level_1 < 0 ? -error_bias : 0), 8'(level_0 > 0 ? error_bias : level_0 < 0 ? -error_bias : 0)};
+      lb_valid = $urandom_range(127) < error_chance;
+    end else if (error_span > 0) begin
+      lb_err = {8'($urandom_range(2 * error_span) - error_span), 8'($urandom_range(2 * error_span) - error_span)};
+      lb_valid = $urandom_range(127) < error_chance;
     end else if (errors_random) begin
       lb_err = 16'($urandom);
       lb_valid = $urandom_range(15) != 0;
@@ -720,13 +755,14 @@ module abancay_dpd_tb;
   int xfer_open = -1;
   bit xfer_close = 1'b0;
   bit xfer_abandoned = 1'b0;
+  bit xfer_no_wait = 1'b0;
 
   task automatic reg_xfer(input bit we, input logic [11:0] addr, input logic [31:0] wdata, input int bound);
     int cycles;
     int resets_before;
     int after_rise;
     bit reset_seen;
-    @(negedge reg_clk);
+    if (!xfer_no_wait) @(negedge reg_clk);
     while (reg_ack !== 1'b0) begin
       @(negedge reg_clk);
     end
@@ -1194,82 +1230,213 @@ module abancay_dpd_tb;
     return int'($floor((at_time - low) / period_ns)) + 1;
   endfunction
 
-  // Aim COMMIT requests at offsets from a block's commit that no request has had yet
-  task automatic test_broadcast();
-    int blocks;
-    int first;
-    int period;
-    int target;
-    int offset;
-    int covered [128];
-    int distinct;
-    int correction;
-    int best;
-    int best_offset;
-    real now;
-    if (!$value$plusargs("blocks=%d", blocks)) blocks = 80;
-    start_up(TRAFFIC_FULL);
-    load_random_set(100, ENTRIES);
+  // COMMIT offsets from a block's commit word, and the planned requests
+  localparam int OFFSET_LAST = 100;
+  localparam int TRANSFER_EDGES = 8;
+  int covered [128];
+  int aimed [128];
+  int plan_edges [2];
+  int plan_score = 0;
 
-    lms_cfg_write(6, 3);
-    $display("phase: %0d blocks back to back under COMMIT writes", blocks);
-    for (int k = 0; k < 128; k++) covered[k] = 0;
+  function automatic real reg_fall(input int n);
+    return REG_START + REG_HALF + REG_PERIOD * n;
+  endfunction
+
+  function automatic int next_reg_fall(input real at_time);
+    return int'($ceil((at_time - REG_START - REG_HALF) / REG_PERIOD));
+  endfunction
+
+  function automatic int request_offset(input int n, input int target, input int correction);
+    return target - (edges_by(reg_fall(n)) + correction + 1);
+  endfunction
+
+  // Offsets from 30 to 70 cycles have no partner within one block, so take them first when alone
+  function automatic int offset_weight(input int offset);
+    if (offset < 0 || offset > OFFSET_LAST || aimed[offset] > 0) return 0;
+    return (offset >= 30 && offset <= 70) ? 5 : 4;
+  endfunction
+
+  // Pick one or two reg_clk falling edges whose requests reach offsets not aimed at yet
+  function automatic void plan_requests(input int target, input int correction, input int from_edge);
+    int first_offset;
+    int second_offset;
+    int score;
+    plan_edges[0] = -1;
+    plan_edges[1] = -1;
+    plan_score = -1;
+    for (int n1 = from_edge; n1 < from_edge + 400; n1++) begin
+      first_offset = request_offset(n1, target, correction);
+      if (first_offset < 0) break;
+      if (first_offset > OFFSET_LAST) continue;
+      score = offset_weight(first_offset);
+      if (score > plan_score) begin
+        plan_score = score;
+        plan_edges[0] = n1;
+        plan_edges[1] = -1;
+      end
+      for (int n2 = n1 + TRANSFER_EDGES; n2 < n1 + TRANSFER_EDGES + 16; n2++) begin
+        second_offset = request_offset(n2, target, correction);
+        if (second_offset < 0) break;
+        if (score + offset_weight(second_offset) > plan_score) begin
+          plan_score = score + offset_weight(second_offset);
+          plan_edges[0] = n1;
+          plan_edges[1] = n2;
+        end
+      end
+    end
+  endfunction
+
+  // Size the errors so that a Volterra entry moves by about 2 in a block from MU 3 up, which keeps the codes
+  // off the clamp. Smaller MU values still get a few samples, since an update that changes nothing is invisible.
+  // From MU 12 up a random error rounds every update to nothing, and a set that does not change hides its
+  // commit. Give each sample the sign of its own symbol there, so that c[0] moves, with the sign of the bias
+  // alternating between blocks.
+  function automatic void set_error_size(input int mu, input int delay);
+    error_delay = delay;
+    error_bias = 0;
+    if (mu >= 12) begin
+      error_bias = 127 * bias_sign;
+      bias_sign = -bias_sign;
+    end
+    if (mu <= 5) begin
+      error_span = 1;
+      error_chance = (1 << (2 * mu)) / 16;
+      if (error_chance < 4) error_chance = 4;
+    end else begin
+      error_span = mu >= 12 ? 127 : 1 << (mu - 5);
+      error_chance = 120;
+    end
+  endfunction
+
+  // Chain blocks under COMMIT writes aimed at chosen offsets before each commit. Each block's
+  // LOOP_DELAY moves its commit against the reg_clk edges, so that the planned offsets are reachable.
+  task automatic test_broadcast();
+    int mu_order [16];
+    int max_blocks;
+    int min_delay;
+    int first;
+    int base;
+    int target;
+    int next_mu;
+    int best_delay;
+    int best_score;
+    int correction;
+    int from_edge;
+    int request_edges [2];
+    int requests;
+    int offset;
+    int distinct;
+    bit more;
+    mu_order = '{0, 15, 1, 14, 2, 13, 3, 12, 4, 11, 5, 10, 7, 9, 8, 6};
+    if (!$value$plusargs("blocks=%d", max_blocks)) max_blocks = 90;
+
+    // LOOP_DELAY 0 pairs the first captured word with an error sampled before the capture opens in
+    // the current RTL, so keep delays from 1 unless +min_delay=0 asks for that case
+    if (!$value$plusargs("min_delay=%d", min_delay)) min_delay = 1;
+    for (int k = 0; k < 128; k++) begin
+      covered[k] = 0;
+      aimed[k] = 0;
+    end
+    start_up(TRAFFIC_FULL);
+    load_random_set(20, 16);
+    coef_write(3, 64);
+    commit();
+
+    $display("phase: chained blocks under COMMIT writes, MU swept from 0 to 15");
+    lms_cfg_write(6, min_delay);
+    set_error_size(6, min_delay);
     first = block_count;
     lms_start();
     wait_switch(first, 3000);
     wait_switch(first + 1, 3000);
-    period = block_switch[first + 1] - block_switch[first];
-    $display("broadcast: blocks commit every %0d cycles", period);
+    base = block_switch[first + 1] - block_switch[first] - min_delay;
+    $display("broadcast: blocks commit every %0d cycles plus LOOP_DELAY", base);
 
-    // From here on, small errors only in the middle of each capture: every start in a block's
-    // window then gives the same update, and many blocks stay clear of the clamp
-    gate_origin = block_switch[first + 1] + 1;
-    gate_period = period;
-    gate_first = 3 + 40;
-    gate_last = 3 + 215;
-    for (int k = 2; k < blocks && errors == 0; k++) begin
-      target = block_switch[first + k - 1] + period;
-      while (edge_count < target - 130) @(negedge clk);
+    for (int k = first + 2; k < first + max_blocks && errors == 0; k++) begin
+      target = block_switch[k - 1] + base + block_delay[k];
+      quiet_from = block_switch[k - 1] + CAPTURE_WORDS + block_delay[k] + 40;
+      quiet_until = target - 160;
+      while (edge_count < target - 700) @(negedge clk);
 
-      // Fire COMMITs through the update, each on the reg_clk edge of the largest offset not yet sampled
-      while (edge_count < target + 5) begin
-        @(negedge reg_clk);
-        now = $realtime;
-        correction = edge_count - edges_by(now);
-        best = 0;
-        best_offset = -1;
-        for (int j = 0; j < 16; j++) begin
-          offset = target - (edges_by(now + REG_PERIOD * (j + 1)) + correction + 1);
-          if (offset >= 0 && offset <= 100 && covered[offset] == 0 && offset > best_offset) begin
-            best = j;
-            best_offset = offset;
+      // Plan this block's requests
+      correction = edge_count - edges_by($realtime);
+      from_edge = next_reg_fall($realtime) + 4;
+      plan_requests(target, correction, from_edge);
+      if (plan_edges[0] < 0) begin
+        for (int n = from_edge; plan_edges[0] < 0; n++) if (request_offset(n, target, correction) <= OFFSET_LAST / 2) plan_edges[0] = n;
+      end
+      request_edges = plan_edges;
+      for (int j = 0; j < 2; j++) if (request_edges[j] >= 0) aimed[request_offset(request_edges[j], target, correction)]++;
+
+      // Set up the next block, or let this one be the last
+      more = k - first < 3 + 16;
+      for (int o = 0; o <= OFFSET_LAST; o++) if (aimed[o] == 0) more = 1'b1;
+      if (more) begin
+        next_mu = mu_order[(k + 1 - first - 3) % 16];
+        best_delay = min_delay;
+        best_score = -1;
+        for (int delay = min_delay; delay < min_delay + 10; delay++) begin
+          plan_requests(target + base + delay, correction, from_edge);
+          if (plan_score > best_score) begin
+            best_score = plan_score;
+            best_delay = delay;
           end
         end
-        repeat (best) @(negedge reg_clk);
-        commit();
-        offset = target - xfer_req_edge;
-        if (offset >= 0 && offset < 128) covered[offset]++;
+        set_error_size(next_mu, best_delay);
+        lms_cfg_write(next_mu, best_delay);
+      end else begin
+        lms_stop();
       end
-      wait_switch(first + k, 3000);
-      if (block_switch[first + k] != target)
-        $display("broadcast: block %0d committed at word %0d, %0d cycles from the expected one", first + k, block_switch[first + k], block_switch[first + k] - target);
+
+      // Fire the planned COMMIT writes
+      requests = 0;
+      for (int j = 0; j < 2; j++) begin
+        if (request_edges[j] < 0) continue;
+        while ($realtime < reg_fall(request_edges[j]) - 1.0) @(negedge reg_clk);
+        xfer_no_wait = 1'b1;
+        commit();
+        xfer_no_wait = 1'b0;
+        request_edges[j] = xfer_req_edge;
+        requests++;
+      end
+      wait_switch(k, 3000);
+      if (block_switch[k] != target)
+        $display("broadcast: block %0d committed at word %0d, %0d cycles from the expected one", k, block_switch[k], block_switch[k] - target);
+      for (int j = 0; j < requests; j++) begin
+        offset = block_switch[k] - request_edges[j];
+        if (offset >= 0 && offset <= OFFSET_LAST) covered[offset]++;
+        else $display("broadcast: a COMMIT request landed %0d cycles before the commit of block %0d", offset, k);
+      end
+      if (!more) break;
     end
+    quiet_from = 0;
+    quiet_until = 0;
+    error_span = 0;
+
     distinct = 0;
-    for (int k = 0; k <= 100; k++) if (covered[k] > 0) distinct++;
-    $display("broadcast: COMMIT requests sampled at %0d of the 101 offsets from 0 to 100 cycles before a block's commit", distinct);
-    gate_period = 0;
+    for (int k = 0; k <= OFFSET_LAST; k++) if (covered[k] > 0) distinct++;
+    $display("broadcast: COMMIT requests sampled at %0d of the %0d offsets from 0 to %0d cycles before a block's commit, in %0d blocks",
+             distinct, OFFSET_LAST + 1, OFFSET_LAST, block_count - first);
+    if (distinct != OFFSET_LAST + 1) fail($sformatf("COMMIT requests reached only %0d offsets", distinct));
     lms_stop();
     wait_idle(3000);
     check_set_readback("broadcast");
     reg_expect(ADDR_STATUS, status_value(1'b1, 1'b1, blocks_model), STATUS_MASK);
     if (dropped_model != 1'b1) fail("no COMMIT write was dropped");
+
+    // Every MU value must have had blocks whose update the rounding decides
+    for (int mu = 0; mu < 16; mu++) begin
+      $display("broadcast: MU %0d, %0d blocks, %0d entries set by the rounding", mu, mu_blocks[mu], mu_rounded[mu]);
+      if (mu_rounded[mu] == 0) fail($sformatf("no block with MU %0d depended on the rounding", mu));
+    end
+    $display("broadcast: %0d blocks taken from their first matching update", forced_blocks);
   endtask
 
   task automatic test_lms();
     start_up(TRAFFIC_GAPS);
     load_random_set(150, ENTRIES);
-    lms_cfg_write(5, 9);
-    $display("phase: first block, MU 5, LOOP_DELAY 9");
+    lms_cfg_write(5, 0);
+    $display("phase: first block, MU 5, LOOP_DELAY 0");
     lms_start();
     repeat (300) @(negedge clk);
     lms_cfg_write(7, 2);
@@ -1280,6 +1447,7 @@ module abancay_dpd_tb;
     wait_idle(3000);
     reg_expect(ADDR_LMS_CFG, cfg_model, '1);
     check_set_readback("lms");
+    if (table_moved == 0) fail("no table entry moved by more than one step in any block");
   endtask
 
   task automatic test_lms_stop();

@@ -3,7 +3,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-OUT=build/tb
+OUT=${BENCH_OUT:-build/tb}
+RTL_DIR=${BENCH_RTL:-rtl}
 mkdir -p $OUT
 
 # Copy the kit RAM models with a plain write, since the kit's models OR a write into the old word
@@ -15,7 +16,7 @@ done
 
 # Build
 echo "building the bench in $OUT/obj"
-RTL="rtl/dpd_pkg.sv $(ls rtl/*.sv | grep -v dpd_pkg.sv)"
+RTL="$RTL_DIR/dpd_pkg.sv $(ls $RTL_DIR/*.sv | grep -v dpd_pkg.sv)"
 verilator --binary --timing -j 8 --timescale 1ns/1ps --x-initial unique \
   -Wno-fatal -Wno-lint -Wno-style --top-module abancay_dpd_tb \
   -Mdir $OUT/obj -o abancay_dpd_tb \
