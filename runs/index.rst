@@ -18,9 +18,13 @@ R4        tile   placement, 46.44 um, rebalanced lane        +0.6      0        
 R5        tile   placement, 56.16 um                         +2.9      0         not run   not run   no     3,649 um2, 56.2%
 R6        top    placement, die 465.408 um                   +1.4      0         -14.6 FF  not run   no     region 58.2%
 R7        top    placement, die 551.808 um                   +11.0     0         -14.6 FF  not run   no     region 50.0%
+R8        tile   placement, clean rebuild at ac12566         +1.0      0         not run   not run   no     3,639 um2, 56.1%
+R9        top    placement, clean rebuild at ac12566         +9.5      0         not run   not run   no     region 49.5%
 B1        top    RTL bench, twelve runs                      n/a       n/a       n/a       n/a       n/a    six LMS runs fail
 B2        top    RTL bench after the capture fix             n/a       n/a       n/a       n/a       n/a    twelve runs pass
 M1        top    mutants                                     n/a       n/a       n/a       n/a       n/a    passed, four survivors
+M2        top    mutants after the broadcast rework          n/a       n/a       n/a       n/a       n/a    passed, three survivors
+B3        top    broadcast with LOOP_DELAY 0 blocks          n/a       n/a       n/a       n/a       n/a    fails, capture fixed in part
 ========  =====  ==========================================  ========  ========  ========  ========  =====  ==================================
 
 The hold figures of R6 and R7 are the worst FF slack before the clock tree, at
@@ -118,3 +122,57 @@ carries in place of ``sym_data``, a bit of the LMS rounding constant for some
 ``MU`` values, the table-sum SRAM control held in its walk setting during the
 update, and the engine's output handshake towards the coefficient master.
 Better tests for them are listed as open in the README.
+
+M2: the rounding survivor
+-------------------------
+
+The ``broadcast`` run was rebuilt to chain 75 blocks with ``MU`` cycled through
+0 to 15, each block's ``LOOP_DELAY`` chosen so that the planned COMMIT requests
+reach all 101 offsets before a commit (about 96 of 101 in 80 blocks before).
+It fails unless every ``MU`` has entries whose update depends on the rounding,
+and ``lms`` fails unless some table entry moves by more than one step. The
+mutant check then catches the rounding-constant survivor (29 of 30 in the
+general draw, 18 of 20 in control logic). The three left cannot be seen at the
+ports:
+
+- the constant that a squelch word carries in place of ``sym_data``, since the
+  specification makes every use of a squelch word's symbols level 0, its codes
+  128, and the LMS walk skips it,
+- the table-sum SRAM control held in its walk setting during the update, which
+  only writes 0 into entries after they have been read, and the capture clears
+  every sum before the next block,
+- the engine's write handshake when the coefficient master holds a write back,
+  which needs a commit within 10 cycles of the engine's update, while a
+  register COMMIT is dropped once the engine is busy and the update comes at
+  least 1,280 cycles after the block starts.
+
+The twelve runs take 42 to 49 s in the sign-off tool, over its advice of 40 s.
+
+B3: LOOP_DELAY 0
+----------------
+
+With ``+min_delay=0`` the rebuilt ``broadcast`` run failed at block 2, whose
+first word was paired with a stale error pair: the capture's input registers
+sat behind its clock gate, which opens only when a block starts. They now run
+on the free clock, and the ``lms`` run's first block uses ``LOOP_DELAY`` 0, which
+fails on the previous capture and passes on the new one. ``broadcast`` with
+``+min_delay=0`` still fails, now at block 4::
+
+    ERROR @8979000 edge 9944: word 9931 matches neither the old set nor any of
+    50 updates of LMS block 4 (starts 7148..7197)
+
+The cause is not found yet. Whether the fault lies in the RTL or in the run's
+own timing of its LMS_CFG writes between chained blocks is open, and the
+committed ``broadcast`` run keeps delays from 1. It stays listed in
+``signoff/pending``.
+
+R8 and R9: clean rebuild
+------------------------
+
+``make ci`` was run in a fresh clone of commit ac12566 with an empty home and
+build folder, as CI runs it. It passed in 16 minutes 43 seconds on 15 cores:
+the model's tests, bench and mutants at both levels (three survivors, as in
+M2), the tile through placement with its constraint checks in both modes, the
+top through placement, the floorplan and scan check at both levels and its
+run that must fail, and the early sign-off runs of both levels. The placed
+figures of that rebuild are R8 and R9, and the README quotes them.

@@ -17,25 +17,25 @@ of work.
 
 ## Targets and results
 
-Figures come from commit 6d94f71 (the flow, constraints and RTL of this
-README's commit), runs R5 and R7 for placement and B2 and M1 for the bench,
-as recorded in `runs/index.rst`. Top-level timing that crosses an SRAM rests on
+Figures come from a clean rebuild of commit ac12566 by `make ci` (runs R8 and
+R9 for placement, M2 for mutants) and from the bench runs B2 and B3, as
+recorded in `runs/index.rst`; later commits change only documents. Top-level timing that crosses an SRAM rests on
 the SRAMs' typical-only views and is an estimate.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput | 48 symbols a cycle | 48.0 | B2, `+test=workload` | met on RTL |
-| Latency, constant | at most 18 cycles | 13, every word | B2, `+test=workload` | met on RTL |
-| Bit-exact codes against the model | every code | 12 of 12 runs pass, `replay` agrees with the Python model | B2 | met on RTL |
-| Mutants | 26 of 30, 14 of 20 | pass at both levels, 4 survivors at the top | M1 | met, survivors open |
-| Core clock, setup at SS | 903 ps | tile +2.9 ps, top +11.0 ps, TNS 0 (placed, ideal clock) | R5, R7 | placed only |
+| Throughput | 48 symbols a cycle | 48.0 | R8, `+test=workload` | met on RTL |
+| Latency, constant | at most 18 cycles | 13, every word | R8, `+test=workload` | met on RTL |
+| Bit-exact codes against the model | every code | 12 of 12 runs pass, `replay` agrees with the Python model; chained LMS blocks at `LOOP_DELAY` 0 fail | R8, B3 | open |
+| Mutants | 26 of 30, 14 of 20 | pass at both levels, 29 of 30 and 18 of 20 at the top, 3 survivors not reachable at the ports | M2, R8 | met |
+| Core clock, setup at SS | 903 ps | tile +1.0 ps, top +9.5 ps, TNS 0 (placed, ideal clock) | R8, R9 | placed only |
 | Hold at FF | 8 ps uncertainty | top -14.6 ps before the tree (SRAM inputs) | R7 | open |
 | Clock insertion, skew | at most 595 ps, 100 ps | not built | | open |
-| SLVT share | at most 25% of cells | tile 0.0% (3 cells) | R5 | placed only |
-| Tile utilization | 58% | 56.2% placed | R5 | placed only |
-| Top utilization | 52% | west region 50.0%, corridor 0.4% | R7 | placed only |
-| Channels | at most 10 um | 4.824 and 4.896 um, east 5.088 um | R7 | met |
-| Tile pin pairs aligned | within one track | 154 pairs at one offset on the 0.192 um grid | R5, `make check-floorplan` | met on pins |
+| SLVT share | at most 25% of cells | tile 0.0% (1 cell) | R8 | placed only |
+| Tile utilization | 58% | 56.1% placed | R8 | placed only |
+| Top utilization | 52% | west region 49.5%, corridor 0.4% | R9 | placed only |
+| Channels | at most 10 um | 4.824 and 4.896 um, east 5.088 um | R9 | met |
+| Tile pin pairs aligned | within one track | 154 pairs at one offset on the 0.192 um grid | R8, `make check-floorplan` | met on pins |
 | Tile-to-tile nets routed under 15 um | every net | not routed | | open |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | not run | | open |
 | DRC, LVS, antennas | sign-off | not run | | open |
@@ -44,7 +44,7 @@ the SRAMs' typical-only views and is an estimate.
 The design uses `KERNEL_MEMORY` = 5, chosen from the tile's trial synthesis
 (21,103 cells at 4, 25,826 at 5, against the planned 26,000). With it the
 outline grew: the tile is 56.16 x 116.1 um and the die 551.808 x 122.88 um,
-against the plan's 46.44 um and 465.408 um (`runs/index.rst`, R5 and R7).
+against the plan's 46.44 um and 465.408 um (`runs/index.rst`, R5 to R7).
 
 ## Closed and open
 
@@ -59,19 +59,22 @@ Open:
 - Clock trees, hold repair, routing, GDS, parasitics and the full sign-off run
   at both levels, with the flat timing, insertion, scan shift and four-state
   scripts that the plan lists.
-- Four mutant survivors at the top: the constant a squelch word carries in
-  place of `sym_data` (no port shows the symbols of a squelch word), a bit of
-  the LMS rounding constant for some `MU` values, the table-sum SRAM control in
-  the update phase, and the engine's write handshake when the coefficient
-  master holds a write back (no port sequence is known to reach it).
+- The `broadcast` run with `+min_delay=0`, which chains LMS blocks at
+  `LOOP_DELAY` 0, fails at its fourth block; whether the RTL or the run's own
+  timing is at fault is open (B3). A single block at `LOOP_DELAY` 0 passes in
+  the `lms` run.
+- Three mutant survivors at the top that no port can show (M2): the constant a
+  squelch word carries in place of `sym_data`, the table-sum SRAM control in the
+  update phase, and the engine's write handshake when the coefficient master
+  holds a write back.
 - Clock insertion to tile 7, whose clock pin is now about 520 um from the west
   edge against the 450 um the 595 ps budget was planned for.
 - The locked limits give the planned cells as 52,000 for the tile and 24,000
   for the top, twice the requirements' about 26,000 and 12,000. The sign-off
   size bar therefore follows the locked figures. This stands in
   `signoff/pending` as `lock_planned_cells`.
-- The bench's twelve runs take 53 s in the sign-off tool, over its advice of
-  40 s.
+- The bench's twelve runs take 42 to 49 s in the sign-off tool, over its
+  advice of 40 s.
 
 ## Building and testing
 
@@ -79,8 +82,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's
 tests, the bench and mutants at both levels through `signoff`, the tile flow
 through global placement with its constraint checks, the top flow through
 placement, the floorplan and scan check (and one run of it that must fail),
-and the early sign-off runs of both levels. It takes about 30 minutes on 15
-cores.
+and the early sign-off runs of both levels. From a clean checkout it took 17
+minutes on 15 cores (R8).
 
 | Target | What it does |
 |---|---|
