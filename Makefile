@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
-.DEFAULT_GOAL := help
+.DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
 include flow/common/common.mk
@@ -28,8 +28,8 @@ model-test:
 # bench, coverage and mutants through sign-off
 .PHONY: function
 function:
-	$(SIGNOFF) run signoff/dpd_tile.toml --only lock,design,bench,mutants --out build/ci/dpd_tile.function
-	$(SIGNOFF) run signoff/abancay_dpd.toml --only lock,design,bench,mutants --out build/ci/abancay_dpd.function
+	$(SIGNOFF) run signoff/dpd_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/dpd_tile.function
+	$(SIGNOFF) run signoff/abancay_dpd.toml --only lock,design,bench,coverage,mutants --out build/ci/abancay_dpd.function
 
 # constraints and taps of both levels before routing
 .PHONY: early
@@ -48,3 +48,23 @@ check-floorplan: $(TILE)/3_1_gpl.odb $(TOP_BUILD)/4_place.odb
 .PHONY: ci
 ci: model-test function ci-tile check-floorplan early
 	@echo "ci: all passed"
+
+# hand-off views of both levels
+HANDOFF := build/handoff
+TILE_HANDOFF := $(TILE)/final.gds $(TILE)/final.v $(TILE)/views/dpd_tile.lef $(TILE)/views/dpd_tile.spef \
+                $(TILE)/views/dpd_tile_ss.lib $(TILE)/views/dpd_tile_tt.lib $(TILE)/views/dpd_tile_ff.lib
+TOP_HANDOFF := $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef
+
+.PHONY: all handoff
+all: handoff
+handoff: $(TILE_HANDOFF) $(TOP_HANDOFF)
+	@mkdir -p $(HANDOFF)/dpd_tile $(HANDOFF)/abancay_dpd
+	cp $(TILE)/final.gds $(HANDOFF)/dpd_tile/dpd_tile.gds
+	cp $(TILE)/final.v $(HANDOFF)/dpd_tile/dpd_tile.v
+	cp $(filter $(TILE)/views/%,$(TILE_HANDOFF)) $(HANDOFF)/dpd_tile/
+	cp $(TILE_SDC) $(TILE_SHIFT_SDC) $(HANDOFF)/dpd_tile/
+	cp $(TOP_BUILD)/final.gds $(HANDOFF)/abancay_dpd/abancay_dpd.gds
+	cp $(TOP_BUILD)/final.v $(HANDOFF)/abancay_dpd/abancay_dpd.v
+	cp $(TOP_BUILD)/final.spef $(HANDOFF)/abancay_dpd/abancay_dpd.spef
+	cp $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(HANDOFF)/abancay_dpd/
+	@echo "handoff: views in $(HANDOFF)"

@@ -52,5 +52,18 @@ $(LIB_BUILD)/%.lib: $(LIB_SRC)/%.lib
 
 STAMP = $(PYTHON) flow/common/stamp.py
 
+# GDS: the kit's cell layouts, streamed under the DEF by KLayout
+KLAYOUT ?= klayout
+KIT_GDS := $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call klayout_tech,OUT,LEFS): the platform's layer table with our LEFs
+klayout_tech = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --output $(1) --lef-files $(2) --reference-dir $(dir $(1))
+
+# $(call stream_gds,TOP,DEF,LYT,GDS_FILES,OUT,LOG)
+stream_gds = $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2) -rd in_files="$(4)" -rd seal_file="" \
+    -rd out_file=$(5:.gds=.tmp.gds) -rd tech_file=$(3) -rd layer_map= \
+    -r $(FLOW_HOME)/util/def2stream.py > $(6) 2>&1 || (tail -20 $(6); exit 1); mv $(5:.gds=.tmp.gds) $(5)
+
 .PHONY: FORCE
 FORCE:

@@ -34,15 +34,32 @@ TILE_FLOORPLAN := flow/tile/floorplan.tcl flow/tile/pin_order.py flow/common/sca
 TILE_PDN := flow/tile/pdn.tcl flow/common/platform.tcl
 TILE_GPL := flow/tile/place_global.tcl flow/common/scan_stitch.py flow/common/platform.tcl $(TILE_SDC)
 TILE_DPL := flow/tile/place_detail.tcl flow/tile/picture.py flow/common/platform.tcl $(TILE_SDC)
+TILE_CTS := flow/tile/cts.tcl flow/common/platform.tcl $(TILE_SDC)
+TILE_GRT := flow/tile/route_global.tcl flow/common/platform.tcl $(TILE_SDC)
+TILE_DRT := flow/tile/route_detail.tcl flow/common/platform.tcl
+TILE_FINAL := flow/tile/final.tcl flow/common/platform.tcl
 TILE_VIEWS := flow/tile/views.tcl flow/common/platform.tcl $(TILE_SDC)
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-views ci-tile tile-clean
+# repair margins in ps: flat timing reads hold inside a tile some 5 ps worse than alone
+export TILE_SETUP_MARGIN ?= 10
+export TILE_HOLD_MARGIN ?= 10
+
+# global-route capacity held back on every layer
+export TILE_ROUTE_ADJUSTMENT ?= 0.25
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-views ci-tile tile-clean
 
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/1_floorplan.odb
 tile-pdn: $(TILE)/2_pdn.odb
 tile-place: $(TILE)/3_place.odb
+tile-cts: $(TILE)/4_cts.odb
+tile-grt: $(TILE)/5_1_grt.odb
+tile-route: $(TILE)/5_2_route.odb
+tile-final: $(TILE)/final.odb
+tile-gds: $(TILE)/final.gds
 tile-views: $(TILE)/views/dpd_tile.lef $(TILE)/views/dpd_tile_ss.lib $(TILE)/views/dpd_tile_ff.lib $(TILE)/views/dpd_tile_tt.lib
+
 
 # stamps
 $(TILE)/synth.stamp: $(TILE_RTL) flow/common/synth.tcl $(SYNTH_LIB) FORCE
@@ -60,7 +77,19 @@ $(TILE)/gpl.stamp: $(TILE)/2_pdn.odb $(TILE_GPL) FORCE
 $(TILE)/dpl.stamp: $(TILE)/3_1_gpl.odb $(TILE_DPL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(TILE)/views.stamp: $(TILE)/3_place.odb $(TILE_VIEWS) $(LIB_TT) FORCE
+$(TILE)/cts.stamp: $(TILE)/3_place.odb $(TILE_CTS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- setup=$(TILE_SETUP_MARGIN) hold=$(TILE_HOLD_MARGIN) layer=$(TILE_TOP_LAYER)
+
+$(TILE)/grt.stamp: $(TILE)/4_cts.odb $(TILE_GRT) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- setup=$(TILE_SETUP_MARGIN) hold=$(TILE_HOLD_MARGIN) adjustment=$(TILE_ROUTE_ADJUSTMENT)
+
+$(TILE)/drt.stamp: $(TILE)/5_1_grt.odb $(TILE_DRT) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- threads=$(NUM_THREADS)
+
+$(TILE)/final.stamp: $(TILE)/5_2_route.odb $(TILE_FINAL) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TILE)/views.stamp: $(TILE)/final.odb $(TILE_VIEWS) $(LIB_TT) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 # stages
@@ -95,11 +124,29 @@ $(TILE)/3_place.odb: $(TILE)/dpl.stamp
 	PICTURE_CELLS=$(TILE)/reports/3_place_cells.txt PICTURE_PNG=$(TILE)/reports/3_place.png \
 	klayout -zz -r flow/tile/picture.py 2>&1 | tee $(TILE_LOG)/4_4_picture.log
 
-$(TILE)/views/dpd_tile.lef $(TILE)/views/dpd_tile_ss.lib $(TILE)/views/dpd_tile_ff.lib $(TILE)/views/dpd_tile_tt.lib &: $(TILE)/views.stamp
+$(TILE)/4_cts.odb: $(TILE)/cts.stamp
+	$(TILE_ODB) -log $(TILE_LOG)/5_cts.log flow/tile/cts.tcl
+
+$(TILE)/5_1_grt.odb: $(TILE)/grt.stamp
+	$(TILE_ODB) -log $(TILE_LOG)/6_1_grt.log flow/tile/route_global.tcl
+
+$(TILE)/5_2_route.odb: $(TILE)/drt.stamp
+	$(TILE_ODB) -log $(TILE_LOG)/6_2_route.log flow/tile/route_detail.tcl
+
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v &: $(TILE)/final.stamp
+	$(TILE_ODB) -log $(TILE_LOG)/7_final.log flow/tile/final.tcl
+
+$(TILE)/final.gds: $(TILE)/final.def $(TILE)/klayout.lyt
+	$(call stream_gds,dpd_tile,$(TILE)/final.def,$(TILE)/klayout.lyt,$(KIT_GDS),$@,$(TILE_LOG)/7_gds.log)
+
+$(TILE)/klayout.lyt: $(FLOW_LEF)
+	$(call klayout_tech,$@,$(FLOW_LEF))
+
+$(TILE)/views/dpd_tile.lef $(TILE)/views/dpd_tile.spef $(TILE)/views/dpd_tile_ss.lib $(TILE)/views/dpd_tile_ff.lib $(TILE)/views/dpd_tile_tt.lib &: $(TILE)/views.stamp
 	@mkdir -p $(TILE)/views
-	VIEW_CORNER=ss $(TILE_ODB) -log $(TILE_LOG)/5_views_ss.log flow/tile/views.tcl
-	VIEW_CORNER=ff $(TILE_ODB) -log $(TILE_LOG)/5_views_ff.log flow/tile/views.tcl
-	VIEW_CORNER=tt $(TILE_ODB) -log $(TILE_LOG)/5_views_tt.log flow/tile/views.tcl
+	VIEW_CORNER=ss $(TILE_ODB) -log $(TILE_LOG)/8_views_ss.log flow/tile/views.tcl
+	VIEW_CORNER=ff $(TILE_ODB) -log $(TILE_LOG)/8_views_ff.log flow/tile/views.tcl
+	VIEW_CORNER=tt $(TILE_ODB) -log $(TILE_LOG)/8_views_tt.log flow/tile/views.tcl
 
 # CI: through global placement, then the checks
 ci-tile: $(TILE)/3_1_gpl.odb

@@ -5,15 +5,19 @@
 set corner $::env(VIEW_CORNER)
 set ::env(FLOW_CORNERS) $corner
 source flow/common/platform.tcl
-read_stage $::env(TILE_BUILD)/3_place.odb
+read_stage $::env(TILE_BUILD)/final.odb
 
-# leave the clock port undriven in the view
+# Leave the clock port undriven in the view, because write_timing_model would
+# add the driver's delay to every arc.
 set ::timing_view 1
+set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set views $::env(TILE_BUILD)/views
 write_timing_model -library_name dpd_tile_$corner -scene $corner $views/dpd_tile_$corner.lib
+# The kit has one set of extraction rules, so one SPEF serves every corner.
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/dpd_tile.lef
+    write_spef $views/dpd_tile.spef
 }

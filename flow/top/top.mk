@@ -113,3 +113,64 @@ $(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/detail_place
 top-sources: $(TOP_BUILD)/3_pdn.odb
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/sources.log flow/top/sources.tcl
 	@echo "top-sources: wrote $(TOP_BUILD)/reports/power_sources.toml"
+
+# Clock tree: corridor trunk, tile tree, top branch
+export TOP_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
+export TOP_TRUNK_Y ?= 2.16
+export TOP_TRUNK_STEP ?= 100
+export TOP_BRANCH_X ?= 40
+export TOP_BRANCH_REPEATERS ?= 3
+export TOP_GATE_DIRECT ?= 32
+
+# repair margins in ps
+export TOP_SETUP_MARGIN ?= 10
+export TOP_HOLD_MARGIN ?= 10
+
+# global-route capacity held back on every layer
+export TOP_ROUTE_ADJUSTMENT ?= 0.25
+
+TOP_CTS_SETTINGS = buffer=$(TOP_CLOCK_BUFFER) y=$(TOP_TRUNK_Y) step=$(TOP_TRUNK_STEP) branch=$(TOP_BRANCH_X) \
+  repeaters=$(TOP_BRANCH_REPEATERS) direct=$(TOP_GATE_DIRECT) setup=$(TOP_SETUP_MARGIN) hold=$(TOP_HOLD_MARGIN)
+
+.PHONY: top-cts top-grt top-route top-final top-gds
+top-cts: $(TOP_BUILD)/5_cts.odb
+top-grt: $(TOP_BUILD)/6_1_grt.odb
+top-route: $(TOP_BUILD)/6_2_route.odb
+top-final: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
+
+$(TOP_STAMPS)/cts: FORCE $(TOP_BUILD)/4_place.odb
+	@$(STAMP) $@ $(TOP_BUILD)/4_place.odb flow/top/cts.tcl $(TOP_PLACE_INPUTS) -- $(TOP_CTS_SETTINGS)
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/5_cts.log flow/top/cts.tcl
+
+$(TOP_STAMPS)/grt: FORCE $(TOP_BUILD)/5_cts.odb
+	@$(STAMP) $@ $(TOP_BUILD)/5_cts.odb flow/top/route_global.tcl $(TOP_PLACE_INPUTS) \
+	  -- adjustment=$(TOP_ROUTE_ADJUSTMENT) setup=$(TOP_SETUP_MARGIN) hold=$(TOP_HOLD_MARGIN)
+
+$(TOP_BUILD)/6_1_grt.odb: $(TOP_STAMPS)/grt
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/6_1_grt.log flow/top/route_global.tcl
+
+$(TOP_STAMPS)/drt: FORCE $(TOP_BUILD)/6_1_grt.odb
+	@$(STAMP) $@ $(TOP_BUILD)/6_1_grt.odb flow/top/route_detail.tcl -- threads=$(NUM_THREADS)
+
+$(TOP_BUILD)/6_2_route.odb: $(TOP_STAMPS)/drt
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/6_2_route.log flow/top/route_detail.tcl
+
+$(TOP_STAMPS)/final: FORCE $(TOP_BUILD)/6_2_route.odb
+	@$(STAMP) $@ $(TOP_BUILD)/6_2_route.odb flow/top/final.tcl
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_STAMPS)/final
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/7_final.log flow/top/final.tcl
+
+$(TOP_BUILD)/klayout.lyt: $(FLOW_LEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
+	$(call klayout_tech,$@,$(FLOW_LEF) $(TOP_SRAM_LEF) $(abspath $(TOP_TILE_LEF)))
+
+# The SRAMs have no layout in the kit, so their cells stay empty.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(TILE)/final.gds
+	GDS_ALLOW_EMPTY='fakeram.*' \
+	$(call stream_gds,abancay_dpd,$(TOP_BUILD)/final.def,$(TOP_BUILD)/klayout.lyt,$(KIT_GDS) $(TILE)/final.gds,$@,$(TOP_LOGS)/7_gds.log)
+
+$(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb flow/top/spef.tcl
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/8_spef.log flow/top/spef.tcl

@@ -1,0 +1,93 @@
+# Tile clock tree and timing repair
+
+source flow/common/platform.tcl
+read_stage $::env(TILE_BUILD)/3_place.odb
+read_sdc $::env(TILE_SDC)
+set reports $::env(TILE_BUILD)/reports
+
+# Estimate the tree on M5, whose 19 ohm/um is well under the platform's
+# clock-wire figure of 51, and route it on M4 to M6.
+set_routing_layers -signal M2-$::env(TILE_TOP_LAYER) -clock M4-$::env(TILE_TOP_LAYER)
+set_wire_rc -clock -layer M5
+
+# Drive each gated group with a stronger gate, since an ICGx1 takes 70 ps at
+# SS to drive ten registers.
+set strong [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+        $inst swapMaster $strong
+        incr gates
+    }
+}
+puts "cts: $gates clock gates to ICGx4"
+
+# Build the tree on the free clock alone. Each clock gate then drives its ten
+# registers straight, where the builder would add two buffer levels (75 ps at SS).
+repair_clock_inverters
+clock_tree_synthesis -clk_nets clk -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+    -repair_clock_nets
+
+# Take out the builder's latency-balancing buffers. It overestimates the
+# branches behind the clock gates and puts three buffers (60 ps at SS) in front
+# of every free register, which leaves 69 ps of skew in the tile.
+set block [ord::get_db_block]
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+}
+puts "cts: removed $removed delay buffers"
+
+estimate_parasitics -placement
+detailed_placement
+
+# Source the constraints again, so that the port budgets count from the
+# propagated arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+estimate_parasitics -placement
+report_clock_latency -scenes ss -digits 1 > $reports/cts_latency.txt
+report_clock_latency -scenes ff -digits 1 >> $reports/cts_latency.txt
+
+# repair slew, setup and hold
+repair_design
+repair_timing -setup -setup_margin $::env(TILE_SETUP_MARGIN)
+repair_timing -hold -setup_margin $::env(TILE_SETUP_MARGIN) -hold_margin $::env(TILE_HOLD_MARGIN) \
+    -max_buffer_percent 40
+global_connect
+
+# legalize
+detailed_placement
+check_placement -verbose
+
+# report timing at both corners
+estimate_parasitics -placement
+report_checks -corner ss -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+    -digits 1 > $reports/cts_setup_ss.txt
+report_checks -corner ff -path_delay min -group_path_count 10 -fields {slew cap fanout} \
+    -digits 1 > $reports/cts_hold_ff.txt
+set summary [open $reports/cts_summary.txt w]
+puts $summary [format "worst setup slack at SS: %.1f ps" [sta::worst_slack -max -corner ss]]
+puts $summary [format "total negative slack at SS: %.1f ps" [sta::total_negative_slack -max -corner ss]]
+puts $summary [format "worst hold slack at FF: %.1f ps" [sta::worst_slack -min -corner ff]]
+puts $summary [format "worst hold slack at SS: %.1f ps" [sta::worst_slack -min -corner ss]]
+puts $summary [format "instances: %d" [llength [[ord::get_db_block] getInsts]]]
+close $summary
+puts [exec cat $reports/cts_summary.txt]
+
+write_db $::env(TILE_BUILD)/4_cts.odb

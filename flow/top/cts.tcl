@@ -1,0 +1,214 @@
+# Top clock tree: corridor trunk, balanced tile tree and the top's branch
+
+set script_dir [file dirname [info script]]
+source $script_dir/outline.tcl
+source $script_dir/views.tcl
+read_stage $::env(TOP_BUILD)/4_place.odb
+read_sdc $::env(TOP_FUNC_SDC)
+set_routing_layers -signal M2-$::env(TOP_TOP_LAYER) -clock M4-$::env(TOP_TOP_LAYER)
+set_wire_rc -clock -layer M5
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set reports $::env(TOP_BUILD)/reports
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+# Create one clock buffer at a corridor point and return its output net
+set buffer_master [$db findMaster $::env(TOP_CLOCK_BUFFER)]
+proc clock_buffer {name input x y} {
+  global block buffer_master
+  set inst [odb::dbInst_create $block $buffer_master $name]
+  set width [$buffer_master getWidth]
+  $inst setLocation [expr {[dbu $x] - $width / 2}] [dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Drive each gated group with a stronger gate, since an ICGx1 takes 70 ps at
+# SS to drive ten registers.
+set strong [$db findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+    $inst swapMaster $strong
+  }
+}
+
+# Take the tiles' and SRAMs' clock pins off the port net. The tiles get the
+# balanced tree, and the SRAMs join the top's registers once their tree is built.
+set clk [$block findNet clk]
+set tile_pins {}
+set sram_pins {}
+foreach iterm [$clk getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "dpd_tile"} {
+    lappend tile_pins $iterm
+    $iterm disconnect
+  } elseif {[$master isBlock]} {
+    lappend sram_pins $iterm
+    $iterm disconnect
+  }
+}
+set top_sinks {}
+foreach iterm [$clk getITerms] {
+  lappend top_sinks $iterm
+  $iterm disconnect
+}
+puts "cts: [llength $tile_pins] tile pins, [llength $sram_pins] SRAM clock pins and [llength $top_sinks] top sinks taken off clk"
+
+# Tile clock pins, west to east
+set tile_x {}
+foreach iterm $tile_pins {
+  set box [$iterm getBBox]
+  lappend tile_x [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $iterm]
+}
+set tile_x [lsort -real -index 0 $tile_x]
+set root_x [expr {([lindex $tile_x 0 0] + [lindex $tile_x end 0]) / 2.0}]
+
+# Run the trunk east along the corridor from the clock port to the middle
+# of the row, with a repeater every TOP_TRUNK_STEP um.
+set trunk_y $::env(TOP_TRUNK_Y)
+set step $::env(TOP_TRUNK_STEP)
+set source $clk
+set count [expr {int(ceil($root_x / $step)) - 1}]
+for {set index 1} {$index <= $count} {incr index} {
+  set source [clock_buffer clk_trunk_$index $source [expr {$root_x * $index / ($count + 1)}] $trunk_y]
+}
+set root [clock_buffer clk_root $source $root_x $trunk_y]
+
+# Split the root three times, so that each tile pin sits at the same wire
+# length and buffer depth from the root.
+proc split_level {name input centres half depth} {
+  global trunk_y tile_x
+  if {$depth == 0} {
+    [lindex $tile_x [lindex $centres 1] 1] connect $input
+    return
+  }
+  set centre [lindex $centres 0]
+  set first [lindex $centres 1]
+  set west [expr {$centre - $half}]
+  set east [expr {$centre + $half}]
+  set west_net [clock_buffer ${name}_w $input $west $trunk_y]
+  set east_net [clock_buffer ${name}_e $input $east $trunk_y]
+  set span [expr {1 << ($depth - 1)}]
+  split_level ${name}_w $west_net [list $west $first] [expr {$half / 2.0}] [expr {$depth - 1}]
+  split_level ${name}_e $east_net [list $east [expr {$first + $span}]] [expr {$half / 2.0}] [expr {$depth - 1}]
+}
+set pitch [expr {[lindex $tile_x 1 0] - [lindex $tile_x 0 0]}]
+split_level clk_tile $root [list $root_x 0] [expr {2 * $pitch}] 3
+
+# Return from the root to the top region with as many repeaters as the tile
+# path has levels, so that the top's registers see the same trunk.
+set source $root
+set return_x $::env(TOP_BRANCH_X)
+set count $::env(TOP_BRANCH_REPEATERS)
+for {set index 1} {$index <= $count} {incr index} {
+  set x [expr {$root_x - ($root_x - $return_x) * $index / $count}]
+  set source [clock_buffer clk_branch_$index $source $x [expr {$trunk_y + 1.08}]]
+}
+set branch $source
+foreach iterm $top_sinks {
+  $iterm connect $branch
+}
+puts [format "cts: root at %.3f um, %d trunk repeaters, top branch at %.3f um" $root_x [expr {int(ceil($root_x / $step)) - 1}] $return_x]
+
+# Fix the corridor buffers in place
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_* [$inst getName]] || [string match clk_root [$inst getName]] ||
+      [string match clk_tile* [$inst getName]] || [string match clk_branch_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+global_connect
+
+# Build trees on the top's branch, the register clock and every gated group
+# of more than TOP_GATE_DIRECT registers. Smaller groups hang on their gate.
+set tree_nets [list [$branch getName] reg_clk]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {[llength [$gated getITerms]] - 1 > $::env(TOP_GATE_DIRECT)} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+puts "cts: trees on [llength $tree_nets] nets"
+repair_clock_inverters
+clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets
+
+# Hang each SRAM's clock pin on the nearest leaf of the top's tree
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    if {[string match *clk_branch* [$inst getName]] || [string match *clk_branch* [$net getName]]} {
+      lappend leaves $inst
+    }
+  }
+}
+foreach iterm $sram_pins {
+  set box [$iterm getBBox]
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    set location [$leaf getLocation]
+    set distance [expr {abs([lindex $location 0] - [$box xMin]) + abs([lindex $location 1] - [$box yMin])}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf of the top's tree for [[$iterm getInst] getName]"
+  }
+  $iterm connect [[$best findITerm Y] getNet]
+  puts "cts: [[$iterm getInst] getName] clocked by [$best getName]"
+}
+estimate_parasitics -placement
+detailed_placement
+
+# Source the constraints again, so that the port budgets count from the
+# propagated arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FUNC_SDC)
+estimate_parasitics -placement
+report_clock_latency -scenes ss -digits 1 > $reports/cts_latency.txt
+report_clock_latency -scenes ff -digits 1 >> $reports/cts_latency.txt
+write_db $::env(TOP_BUILD)/5_0_tree.odb
+if {[info exists ::env(TOP_TREE_ONLY)]} {
+  exit
+}
+
+# repair slew, setup and hold
+repair_design
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+repair_timing -hold -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN) \
+  -max_buffer_percent 40
+global_connect
+detailed_placement
+check_placement -verbose
+
+# report timing at both corners
+estimate_parasitics -placement
+report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/cts_setup_ss.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded \
+  -digits 1 > $reports/cts_hold_ff.txt
+set summary [open $reports/cts_summary.txt w]
+puts $summary [format "worst setup slack at SS: %.1f ps" [sta::worst_slack -max -corner ss]]
+puts $summary [format "total negative slack at SS: %.1f ps" [sta::total_negative_slack -max -corner ss]]
+puts $summary [format "worst hold slack at FF: %.1f ps" [sta::worst_slack -min -corner ff]]
+puts $summary [format "worst hold slack at SS: %.1f ps" [sta::worst_slack -min -corner ss]]
+close $summary
+puts [exec cat $reports/cts_summary.txt]
+
+write_db $::env(TOP_BUILD)/5_cts.odb

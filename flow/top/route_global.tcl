@@ -1,0 +1,46 @@
+# Top global route and repair
+
+set script_dir [file dirname [info script]]
+source $script_dir/views.tcl
+read_stage $::env(TOP_BUILD)/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FUNC_SDC)
+set reports $::env(TOP_BUILD)/reports
+
+# route signals on M2 to M7 and the trees on M4 to M7
+set_routing_layers -signal M2-$::env(TOP_TOP_LAYER) -clock M4-$::env(TOP_TOP_LAYER)
+set_global_routing_layer_adjustment M2-$::env(TOP_TOP_LAYER) $::env(TOP_ROUTE_ADJUSTMENT)
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+
+# repair on global-route parasitics, then reroute what moved
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+repair_timing -hold -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN) \
+  -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+global_connect
+check_placement -verbose
+
+# report timing on global-route parasitics
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/grt_setup_ss.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -digits 1 > $reports/grt_hold_ff.txt
+set summary [open $reports/grt_summary.txt w]
+puts $summary [format "worst setup slack at SS: %.1f ps" [sta::worst_slack -max -corner ss]]
+puts $summary [format "total negative slack at SS: %.1f ps" [sta::total_negative_slack -max -corner ss]]
+puts $summary [format "worst hold slack at FF: %.1f ps" [sta::worst_slack -min -corner ff]]
+puts $summary [format "worst hold slack at SS: %.1f ps" [sta::worst_slack -min -corner ss]]
+close $summary
+puts [exec cat $reports/grt_summary.txt]
+
+write_db $::env(TOP_BUILD)/6_1_grt.odb
