@@ -12,6 +12,8 @@ DSP, on ASAP7 at 1.107 GHz. Its documents are:
   fixes and the tests that cover them.
 - `Integration notes <integration.html>`_, the hand-off views and what the
   chip must provide.
+- `Test scripts <test_scripts.html>`_, the scan shift and four-state
+  simulations, flat timing and the tile-to-tile alignment check.
 
 Measured results, with the run that gave each, are kept in the README and in
 the run table under ``runs/``.
