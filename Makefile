@@ -31,17 +31,17 @@ function:
 	$(SIGNOFF) run signoff/dpd_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/dpd_tile.function
 	$(SIGNOFF) run signoff/abancay_dpd.toml --only lock,design,bench,coverage,mutants --out build/ci/abancay_dpd.function
 
-# constraints and taps of both levels before routing
+# Constraints and taps of both levels before routing. CI places the tile
+# alone, so the top is judged on its synthesized netlist.
 .PHONY: early
-early: $(TILE)/3_1_gpl.odb $(TOP_BUILD)/4_place.odb
+early: $(TILE)/3_1_gpl.odb $(TOP_BUILD)/synth.v
 	$(SIGNOFF) run signoff/dpd_tile.toml --early $(TILE)/3_1_gpl.odb
-	$(SIGNOFF) run signoff/abancay_dpd.toml --early $(TOP_BUILD)/4_place.odb
+	$(SIGNOFF) run signoff/abancay_dpd.toml --early $(TOP_BUILD)/synth.v
 
-# floorplan and scan targets of the placed levels, and one run that must fail
+# floorplan and scan targets of the placed tile, and one run that must fail
 .PHONY: check-floorplan
-check-floorplan: $(TILE)/3_1_gpl.odb $(TOP_BUILD)/4_place.odb
+check-floorplan: $(TILE)/3_1_gpl.odb
 	$(CHECK_FLOORPLAN) --level tile --odb $(TILE)/3_1_gpl.odb --top-layer $(TILE_TOP_LAYER) --supply-layer $(TILE_SUPPLY_LAYER)
-	$(CHECK_FLOORPLAN) --level top --odb $(TOP_BUILD)/4_place.odb --top-layer $(TOP_TOP_LAYER) --supply-layer $(TOP_SUPPLY_LAYER)
 	@echo "check-floorplan: a tile routed to M7 must fail"
 	! $(CHECK_FLOORPLAN) --level tile --odb $(TILE)/3_1_gpl.odb --top-layer M7 --supply-layer $(TILE_SUPPLY_LAYER)
 
@@ -68,3 +68,95 @@ handoff: $(TILE_HANDOFF) $(TOP_HANDOFF)
 	cp $(TOP_BUILD)/final.spef $(HANDOFF)/abancay_dpd/abancay_dpd.spef
 	cp $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(HANDOFF)/abancay_dpd/
 	@echo "handoff: views in $(HANDOFF)"
+
+# sign-off of both levels, tile first, since the top's levels check reads its run
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff signoff-tile signoff-top own-checks
+signoff-tile: $(TILE)/synth.v $(TILE)/final.odb $(TILE)/final.gds
+	$(SIGNOFF) run signoff/dpd_tile.toml
+
+signoff-top: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TILE_HANDOFF)
+	$(SIGNOFF) run signoff/abancay_dpd.toml
+
+# Run every check, then fail if any of them failed, so that one miss
+# leaves the others on record.
+signoff: handoff
+	status=0; \
+	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	echo "signoff: exit $$status"; exit $$status
+
+own-checks:
+	status=0; \
+	$(MAKE) check-final || status=1; \
+	$(MAKE) check-alignment || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) reset-xcheck || status=1; \
+	echo "own-checks: exit $$status"; exit $$status
+
+# floorplan and scan targets on the routed levels
+.PHONY: check-final
+check-final: $(TILE)/final.odb $(TOP_BUILD)/final.odb
+	$(CHECK_FLOORPLAN) --level tile --odb $(TILE)/final.odb --top-layer $(TILE_TOP_LAYER) --supply-layer $(TILE_SUPPLY_LAYER)
+	$(CHECK_FLOORPLAN) --level top --odb $(TOP_BUILD)/final.odb --top-layer $(TOP_TOP_LAYER) --supply-layer $(TOP_SUPPLY_LAYER)
+
+# tile-to-tile pin alignment and routed lengths, and a length limit that must fail
+CHECK_ALIGNMENT = $(OPENROAD) -python -no_init -no_splash scripts/check_alignment.py --tile-lef $(TOP_TILE_LEF)
+
+.PHONY: check-alignment
+check-alignment: $(TOP_BUILD)/final.odb $(TOP_TILE_LEF)
+	$(CHECK_ALIGNMENT) --odb $(TOP_BUILD)/final.odb --report $(TOP_BUILD)/reports/alignment.toml
+	@echo "check-alignment: a 4 um length limit must fail"
+	! $(CHECK_ALIGNMENT) --odb $(TOP_BUILD)/final.odb --max-length 4 --report $(TOP_BUILD)/reports/alignment_must_fail.toml
+
+# flat timing across the hierarchy from both levels' sign-off netlists and
+# parasitics, and a 1 ps skew limit that must fail
+TILE_SIGNOFF := $(SIGNOFF_OUT)/dpd_tile
+TOP_SIGNOFF := $(SIGNOFF_OUT)/abancay_dpd
+FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --threads $(NUM_THREADS) \
+  --top-netlist $(TOP_SIGNOFF)/layout/final.v --tile-netlist $(TILE_SIGNOFF)/layout/final.v \
+  --spef ss $(TOP_SIGNOFF)/parasitics/SS.spef $(TILE_SIGNOFF)/parasitics/SS.spef \
+  --spef ff $(TOP_SIGNOFF)/parasitics/FF.spef $(TILE_SIGNOFF)/parasitics/FF.spef
+
+.PHONY: flat-timing
+flat-timing: | $(LIB_SS) $(LIB_FF)
+	$(FLAT_TIMING) --out build/flat
+	@echo "flat-timing: a 1 ps skew limit must fail"
+	! $(FLAT_TIMING) --corners ss --skew-max 1 --out build/flat/must_fail
+
+# scan shift through every chain of both levels, and a tile with one scan
+# input cut that must fail
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py
+SCAN_OUT := build/scan_shift
+SCAN_SRAM_MODELS := $(PLATFORM_DIR)/verilog/fakeram_256x64.v $(PLATFORM_DIR)/verilog/fakeram7_256x32.v \
+                    sim/fakeram7_64x28.sv
+
+.PHONY: scan-shift
+scan-shift: $(TILE)/final.v $(TOP_BUILD)/final.v
+	$(SCAN_SHIFT) --top dpd_tile --netlist $(TILE)/final.v \
+	  --chains dpd_tile=$(TILE)/reports/scan_chains.txt --out $(SCAN_OUT)/dpd_tile
+	$(SCAN_SHIFT) --top abancay_dpd --netlist $(TOP_BUILD)/final.v --netlist $(TILE)/final.v \
+	  --chains dpd_tile=$(TILE)/reports/scan_chains.txt --chains abancay_dpd=$(TOP_BUILD)/reports/scan_chains.txt \
+	  $(addprefix --model ,$(SCAN_SRAM_MODELS)) --out $(SCAN_OUT)/abancay_dpd
+	@echo "scan-shift: a tile with one scan input cut must fail"
+	mkdir -p $(SCAN_OUT)
+	sed -E '0,/\.SI\([^)s][^)]*\)/s//.SI()/' $(TILE)/final.v > $(SCAN_OUT)/dpd_tile_cut.v
+	! cmp -s $(TILE)/final.v $(SCAN_OUT)/dpd_tile_cut.v
+	! $(SCAN_SHIFT) --top dpd_tile --netlist $(SCAN_OUT)/dpd_tile_cut.v \
+	  --chains dpd_tile=$(TILE)/reports/scan_chains.txt --out $(SCAN_OUT)/dpd_tile_cut
+
+# four-state reset simulation, and an RTL copy without the reset in the
+# active bank's clock gate enable that must fail
+XCHECK_OUT := build/reset_xcheck
+
+.PHONY: reset-xcheck
+reset-xcheck:
+	XCHECK_OUT=$(XCHECK_OUT) scripts/reset_xcheck.sh
+	@echo "reset-xcheck: the RTL without reset in the active bank's gate enable must fail"
+	rm -rf $(XCHECK_OUT)/rtl_cut && mkdir -p $(XCHECK_OUT)/rtl_cut && cp rtl/*.sv $(XCHECK_OUT)/rtl_cut/
+	sed -i 's/assign active_enable = rst | commit;/assign active_enable = commit;/' $(XCHECK_OUT)/rtl_cut/dpd_coef_bank.sv
+	grep -q 'assign active_enable = commit;' $(XCHECK_OUT)/rtl_cut/dpd_coef_bank.sv
+	! XCHECK_RTL=$(XCHECK_OUT)/rtl_cut XCHECK_OUT=$(XCHECK_OUT)/cut scripts/reset_xcheck.sh

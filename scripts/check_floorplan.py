@@ -11,6 +11,7 @@ GRID = 0.192
 TILE_UTILIZATION_PCT = 58.0
 TOP_UTILIZATION_PCT = 52.0
 CHANNEL_MAX_UM = 10.0
+SLVT_MAX_PCT = 25.0
 TILES = 8
 TILE_ORIGIN = (63.168, 5.376)
 CORRIDOR_HEIGHT = 5.376
@@ -147,6 +148,22 @@ check("placed", not unplaced, f"{len(instances)} instances, {len(unplaced)} unpl
 def area(inst):
     box = inst.getBBox()
     return um(box.xMax() - box.xMin()) * um(box.yMax() - box.yMin())
+
+
+# Fill and decap cells of a routed level take the free space, so they are left out.
+def is_fill(inst):
+    return re.match(r"(FILLER|DECAP)", inst.getMaster().getName()) is not None
+
+
+instances = [inst for inst in instances if not is_fill(inst)]
+
+# SLVT share of the logic cells
+logic = [inst for inst in instances
+         if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("TAPCELL")]
+slvt = [inst for inst in logic if inst.getMaster().getName().endswith("_SL")]
+slvt_pct = 100.0 * len(slvt) / max(1, len(logic))
+check("slvt_share", slvt_pct <= SLVT_MAX_PCT,
+      f"{len(slvt)} of {len(logic)} cells SLVT ({slvt_pct:.1f}%), at most {SLVT_MAX_PCT}%")
 
 
 if args.level == "tile":

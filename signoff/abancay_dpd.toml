@@ -1,4 +1,4 @@
-include = "signoff/abancay_dpd.limits.toml"
+include = ["signoff/abancay_dpd.limits.toml", "signoff/abancay_dpd.power.toml"]
 design = "design.json"
 
 [files]

@@ -10,17 +10,13 @@ set reports $::env(TILE_BUILD)/reports
 set_routing_layers -signal M2-$::env(TILE_TOP_LAYER) -clock M4-$::env(TILE_TOP_LAYER)
 set_wire_rc -clock -layer M5
 
-# Drive each gated group with a stronger gate, since an ICGx1 takes 70 ps at
-# SS to drive ten registers.
-set strong [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-set gates 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
-        $inst swapMaster $strong
-        incr gates
-    }
-}
-puts "cts: $gates clock gates to ICGx4"
+# Drive each gated group with a stronger gate at the centre of its
+# registers, since an ICGx1 takes 70 ps at SS to drive ten registers and a
+# gate placed by its enable logic left 43 um of wire to them.
+source flow/common/clock_gates.tcl
+strengthen_clock_gates ICGx4_ASAP7_75t_L
+place_clock_gates
+detailed_placement
 
 # Build the tree on the free clock alone. Each clock gate then drives its ten
 # registers straight, where the builder would add two buffer levels (75 ps at SS).
@@ -63,6 +59,12 @@ read_sdc $::env(TILE_SDC)
 estimate_parasitics -placement
 report_clock_latency -scenes ss -digits 1 > $reports/cts_latency.txt
 report_clock_latency -scenes ff -digits 1 >> $reports/cts_latency.txt
+
+# Repair scan_en with its case analysis lifted, since the timer gives a
+# constant net no slew and its 3,000 scan-enable pins would stay on one wire.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # repair slew, setup and hold
 repair_design

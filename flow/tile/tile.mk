@@ -84,7 +84,7 @@ $(TILE)/grt.stamp: $(TILE)/4_cts.odb $(TILE_GRT) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- setup=$(TILE_SETUP_MARGIN) hold=$(TILE_HOLD_MARGIN) adjustment=$(TILE_ROUTE_ADJUSTMENT)
 
 $(TILE)/drt.stamp: $(TILE)/5_1_grt.odb $(TILE_DRT) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- threads=$(NUM_THREADS)
+	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TILE)/final.stamp: $(TILE)/5_2_route.odb $(TILE_FINAL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)

@@ -30,14 +30,14 @@ proc clock_buffer {name input x y} {
   return $output
 }
 
-# Drive each gated group with a stronger gate, since an ICGx1 takes 70 ps at
-# SS to drive ten registers.
-set strong [$db findMaster ICGx4_ASAP7_75t_L]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
-    $inst swapMaster $strong
-  }
-}
+# Clone every clock gate with more than TOP_GATE_DIRECT registers, so that
+# each gate drives one group of nearby registers without a tree of its own,
+# as in the tile. Each gate is an ICGx4 at the centre of its registers.
+source flow/common/clock_gates.tcl
+clone_clock_gates $::env(TOP_GATE_DIRECT)
+strengthen_clock_gates ICGx4_ASAP7_75t_L
+place_clock_gates
+detailed_placement
 
 # Take the tiles' and SRAMs' clock pins off the port net. The tiles get the
 # balanced tree, and the SRAMs join the top's registers once their tree is built.
@@ -127,17 +127,8 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# Build trees on the top's branch, the register clock and every gated group
-# of more than TOP_GATE_DIRECT registers. Smaller groups hang on their gate.
+# Build trees on the top's branch and the register clock only
 set tree_nets [list [$branch getName] reg_clk]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {[llength [$gated getITerms]] - 1 > $::env(TOP_GATE_DIRECT)} {
-      lappend tree_nets [$gated getName]
-    }
-  }
-}
 puts "cts: trees on [llength $tree_nets] nets"
 repair_clock_inverters
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_L \
@@ -187,6 +178,12 @@ write_db $::env(TOP_BUILD)/5_0_tree.odb
 if {[info exists ::env(TOP_TREE_ONLY)]} {
   exit
 }
+
+# Repair scan_en with its case analysis lifted, since the timer gives a
+# constant net no slew.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # repair slew, setup and hold
 repair_design

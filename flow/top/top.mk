@@ -112,15 +112,15 @@ $(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/detail_place
 # Bump feed points for IR analysis, as TOML for the sign-off configuration
 top-sources: $(TOP_BUILD)/3_pdn.odb
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/sources.log flow/top/sources.tcl
-	@echo "top-sources: wrote $(TOP_BUILD)/reports/power_sources.toml"
+	@echo "top-sources: wrote signoff/abancay_dpd.power.toml"
 
 # Clock tree: corridor trunk, tile tree, top branch
 export TOP_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
 export TOP_TRUNK_Y ?= 2.16
 export TOP_TRUNK_STEP ?= 100
 export TOP_BRANCH_X ?= 40
-export TOP_BRANCH_REPEATERS ?= 3
-export TOP_GATE_DIRECT ?= 32
+export TOP_BRANCH_REPEATERS ?= 2
+export TOP_GATE_DIRECT ?= 16
 
 # repair margins in ps
 export TOP_SETUP_MARGIN ?= 10
@@ -153,7 +153,7 @@ $(TOP_BUILD)/6_1_grt.odb: $(TOP_STAMPS)/grt
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/6_1_grt.log flow/top/route_global.tcl
 
 $(TOP_STAMPS)/drt: FORCE $(TOP_BUILD)/6_1_grt.odb
-	@$(STAMP) $@ $(TOP_BUILD)/6_1_grt.odb flow/top/route_detail.tcl -- threads=$(NUM_THREADS)
+	@$(STAMP) $@ $(TOP_BUILD)/6_1_grt.odb flow/top/route_detail.tcl
 
 $(TOP_BUILD)/6_2_route.odb: $(TOP_STAMPS)/drt
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/6_2_route.log flow/top/route_detail.tcl
