@@ -686,6 +686,16 @@ module abancay_dpd_tb;
 
   // Stimulus on clk
 
+  // Take the level of the word that this error pair belongs to. At LOOP_DELAY 0 that is the word
+  // driven now, which the history records only at the coming edge.
+  function automatic int error_level(input int position);
+    logic [1:0] gray;
+    if (error_delay > 0) return int'(ent_level[slot(edge_count + 1 - error_delay)][position]);
+    if (!(sym_valid && ready_seen)) return 0;
+    gray = sym_data[2 * position +: 2];
+    return gray == 2'b00 ? -3 : gray == 2'b01 ? -1 : gray == 2'b11 ? 1 : 3;
+  endfunction
+
   task automatic drive_inputs();
     logic [103:0] word;
     logic valid;
@@ -725,8 +735,8 @@ module abancay_dpd_tb;
     sym_valid = valid;
     sym_data = (traffic == TRAFFIC_REPLAY && drive_file_index >= 0) ? file_words[drive_file_index][95:0] : {$urandom, $urandom, $urandom};
     if (error_span > 0 && error_bias != 0) begin
-      level_0 = int'(ent_level[slot(edge_count + 1 - error_delay)][12]);
-      level_1 = int'(ent_level[slot(edge_count + 1 - error_delay)][36]);
+      level_0 = error_level(12);
+      level_1 = error_level(36);
       lb_err = {8'(level_1 > 0 ? error_bias : level_1 < 0 ? -error_bias : 0), 8'(level_0 > 0 ? error_bias : level_0 < 0 ? -error_bias : 0)};
       lb_valid = $urandom_range(127) < error_chance;
     end else if (error_span > 0) begin
@@ -756,6 +766,7 @@ module abancay_dpd_tb;
   bit xfer_close = 1'b0;
   bit xfer_abandoned = 1'b0;
   bit xfer_no_wait = 1'b0;
+  int xfer_hold = 0;
 
   task automatic reg_xfer(input bit we, input logic [11:0] addr, input logic [31:0] wdata, input int bound);
     int cycles;
@@ -807,6 +818,14 @@ module abancay_dpd_tb;
     xfer_ack_edge = edge_count;
     xfer_rdata = reg_rdata;
     if (xfer_close && set_next >= 0) close_window(xfer_ack_time);
+
+    // Keep reg_req high past the acknowledge, as a slow requester may
+    for (int k = 0; k < xfer_hold; k++) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b1 || (!we && reg_rdata !== xfer_rdata))
+        fail($sformatf("address 0x%03x: reg_ack %b reg_rdata 0x%08x %0d reg_clk cycles into a held request, read 0x%08x",
+                       addr, reg_ack, reg_rdata, k + 1, xfer_rdata));
+    end
     reg_req = 1'b0;
     cycles = 0;
     do begin
@@ -1137,8 +1156,9 @@ module abancay_dpd_tb;
       repeat ($urandom_range(200)) @(negedge clk);
     end
     commit();
+    meet_engine_commit();
     repeat (60) @(negedge clk);
-    reg_expect(ADDR_STATUS, status_value(1'b1, 1'b0, 0), STATUS_MASK);
+    reg_expect(ADDR_STATUS, status_value(1'b1, 1'b0, blocks_model), STATUS_MASK);
   endtask
 
   task automatic test_registers();
@@ -1166,6 +1186,15 @@ module abancay_dpd_tb;
     reg_expect(ADDR_CTRL, 32'h0, '1);
     reg_write(ADDR_LMS_CFG, 32'hFFFF_FFFF);
     reg_expect(ADDR_LMS_CFG, 32'h0000_3F0F, '1);
+
+    $display("phase: requests held past the acknowledge");
+    for (int k = 1; k <= 4; k++) begin
+      xfer_hold = k;
+      lms_cfg_write(k, 10 * k);
+      reg_expect(ADDR_LMS_CFG, cfg_model, '1);
+      reg_expect(ADDR_PARAM, PARAM_VALUE, '1);
+    end
+    xfer_hold = 0;
     lms_cfg_write(6, 5);
     reg_expect(ADDR_LMS_CFG, cfg_model, '1);
     coef_write(0, 32'hABCD_E3FF);
@@ -1234,7 +1263,6 @@ module abancay_dpd_tb;
   localparam int OFFSET_LAST = 100;
   localparam int TRANSFER_EDGES = 8;
   int covered [128];
-  int aimed [128];
   int plan_edges [2];
   int plan_score = 0;
 
@@ -1252,11 +1280,11 @@ module abancay_dpd_tb;
 
   // Offsets from 30 to 70 cycles have no partner within one block, so take them first when alone
   function automatic int offset_weight(input int offset);
-    if (offset < 0 || offset > OFFSET_LAST || aimed[offset] > 0) return 0;
+    if (offset < 0 || offset > OFFSET_LAST || covered[offset] > 0) return 0;
     return (offset >= 30 && offset <= 70) ? 5 : 4;
   endfunction
 
-  // Pick one or two reg_clk falling edges whose requests reach offsets not aimed at yet
+  // Pick one or two reg_clk falling edges whose requests reach offsets not covered yet
   function automatic void plan_requests(input int target, input int correction, input int from_edge);
     int first_offset;
     int second_offset;
@@ -1308,6 +1336,112 @@ module abancay_dpd_tb;
     end
   endfunction
 
+  // COEF writes that meet the engine's commit
+  localparam int MEET_WRITES = 3;
+
+  // Each block starts on a chosen reg_clk edge, with a LOOP_DELAY that puts a COEF request at a planned
+  // distance from the block's commit word. The core must drop a write that it takes while the engine is
+  // busy, and carry out a later one without letting it into the committed set. The plan walks towards
+  // the edge between the two outcomes, so that a write carried out lands in the hold-off after the commit.
+  task automatic meet_engine_commit();
+    int lead;
+    int b;
+    int plan;
+    int correction;
+    int start_fall;
+    int start_edge;
+    int best_delay;
+    int best_fall;
+    int best_error;
+    int error;
+    int offset;
+    int value;
+    int drops;
+    int kept;
+    int last_dropped;
+    int first_kept;
+    logic [31:0] status;
+    string outcome;
+
+    $display("phase: COEF writes that meet the engine's commit");
+    lead = 8 + CAPTURE_WORDS + 1024 + 100;
+    drops = 0;
+    kept = 0;
+    last_dropped = -1000;
+    first_kept = 1000;
+    for (int k = 0; k < MEET_WRITES && errors == 0; k++) begin
+      if (k == 0) plan = -8;
+      else if (kept == 0) plan = last_dropped + 6;
+      else if (drops == 0) plan = first_kept - 6;
+      else if (first_kept - last_dropped > 2) plan = (last_dropped + first_kept) / 2;
+      else plan = first_kept + 3;
+
+      // Pick the CTRL request edge, the loop delay and the COEF request edge
+      correction = edge_count - edges_by($realtime);
+      start_fall = next_reg_fall($realtime) + 24;
+      start_edge = edges_by(reg_fall(start_fall)) + correction + 1;
+      best_error = 1000;
+      best_delay = 0;
+      best_fall = -1;
+      for (int delay = 0; delay < 10; delay++) begin
+        for (int n = start_fall + 100; n < start_fall + 400; n++) begin
+          error = edges_by(reg_fall(n)) + correction + 1 - (start_edge + lead + delay) - plan;
+          if ((error < 0 ? -error : error) < (best_error < 0 ? -best_error : best_error)) begin
+            best_error = error;
+            best_delay = delay;
+            best_fall = n;
+          end
+          if (error > 8) break;
+        end
+      end
+      lms_cfg_write(8, best_delay);
+      if ($realtime > reg_fall(start_fall) - 1.0) fail("meet: the planned CTRL request edge has passed");
+      while ($realtime < reg_fall(start_fall) - 1.0) @(negedge reg_clk);
+      xfer_no_wait = 1'b1;
+      lms_start();
+      xfer_no_wait = 1'b0;
+      b = block_count - 1;
+      lms_stop();
+
+      // Write c[0] on the planned edge
+      value = 40 + 7 * k;
+      while ($realtime < reg_fall(best_fall) - 1.0) @(negedge reg_clk);
+      xfer_no_wait = 1'b1;
+      reg_xfer(1'b1, ADDR_COEF + 12'd3, 32'(value), ACK_BOUND_HELD);
+      xfer_no_wait = 1'b0;
+      wait_switch(b, 3000);
+      offset = xfer_req_edge - block_switch[b];
+      lead = block_switch[b] - block_lo[b] - best_delay;
+
+      // Settle the block's update before the write is applied to the master copy
+      while (!set_known[block_result[b]] && edge_count < block_switch[b] + 400) @(negedge clk);
+      if (!set_known[block_result[b]]) force_resolve(block_result[b]);
+      reg_read(ADDR_STATUS, status);
+      regs_checked++;
+      lms_busy = 1'b0;
+      if (status[0] !== 1'b1) fail("meet: LMS_IDLE low after the block committed");
+      if (status[31:16] != 16'(blocks_model)) fail($sformatf("meet: STATUS.BLOCKS = %0d, expected %0d", status[31:16], blocks_model));
+      if (status[1]) begin
+        drops++;
+        if (offset > last_dropped) last_dropped = offset;
+        reg_write(ADDR_STATUS, 32'h0000_0002);
+      end else begin
+        kept++;
+        if (offset < first_kept) first_kept = offset;
+        master[3] = value;
+      end
+      reg_expect(ADDR_COEF + 12'd3, 32'(master[3]), '1);
+      outcome = status[1] ? "dropped" : "carried out";
+      $display("meet: COEF request %0d edges from the commit word (planned %0d, LOOP_DELAY %0d), %s",
+               offset, plan, best_delay, outcome);
+    end
+
+    // Dropped writes must all come before the ones carried out, and both must occur
+    if (drops == 0 || kept == 0) fail($sformatf("meet: %0d writes dropped and %0d carried out, so the end of the block was missed", drops, kept));
+    if (last_dropped > first_kept) fail($sformatf("meet: a write %0d edges from the commit word was dropped after one at %0d was carried out", last_dropped, first_kept));
+    commit();
+  endtask
+
   // Chain blocks under COMMIT writes aimed at chosen offsets before each commit. Each block's
   // LOOP_DELAY moves its commit against the reg_clk edges, so that the planned offsets are reachable.
   task automatic test_broadcast();
@@ -1330,12 +1464,10 @@ module abancay_dpd_tb;
     mu_order = '{0, 15, 1, 14, 2, 13, 3, 12, 4, 11, 5, 10, 7, 9, 8, 6};
     if (!$value$plusargs("blocks=%d", max_blocks)) max_blocks = 90;
 
-    // LOOP_DELAY 0 pairs the first captured word with an error sampled before the capture opens in
-    // the current RTL, so keep delays from 1 unless +min_delay=0 asks for that case
-    if (!$value$plusargs("min_delay=%d", min_delay)) min_delay = 1;
+    // chain blocks from LOOP_DELAY 0 up
+    if (!$value$plusargs("min_delay=%d", min_delay)) min_delay = 0;
     for (int k = 0; k < 128; k++) begin
       covered[k] = 0;
-      aimed[k] = 0;
     end
     start_up(TRAFFIC_FULL);
     load_random_set(20, 16);
@@ -1366,11 +1498,10 @@ module abancay_dpd_tb;
         for (int n = from_edge; plan_edges[0] < 0; n++) if (request_offset(n, target, correction) <= OFFSET_LAST / 2) plan_edges[0] = n;
       end
       request_edges = plan_edges;
-      for (int j = 0; j < 2; j++) if (request_edges[j] >= 0) aimed[request_offset(request_edges[j], target, correction)]++;
 
       // Set up the next block, or let this one be the last
       more = k - first < 3 + 16;
-      for (int o = 0; o <= OFFSET_LAST; o++) if (aimed[o] == 0) more = 1'b1;
+      for (int o = 0; o <= OFFSET_LAST; o++) if (covered[o] == 0) more = 1'b1;
       if (more) begin
         next_mu = mu_order[(k + 1 - first - 3) % 16];
         best_delay = min_delay;

@@ -17,7 +17,7 @@ done
 # Build
 echo "building the bench in $OUT/obj"
 RTL="$RTL_DIR/dpd_pkg.sv $(ls $RTL_DIR/*.sv | grep -v dpd_pkg.sv)"
-verilator --binary --timing -j 8 --timescale 1ns/1ps --x-initial unique \
+verilator --binary --timing -j ${BENCH_JOBS:-4} --timescale 1ns/1ps --x-initial unique \
   -Wno-fatal -Wno-lint -Wno-style --top-module abancay_dpd_tb \
   -Mdir $OUT/obj -o abancay_dpd_tb \
   $RTL sim/icg_model.sv sim/fakeram7_64x28.sv $OUT/fakeram_256x64.v $OUT/fakeram7_256x32.v \
