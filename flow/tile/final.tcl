@@ -1,7 +1,7 @@
 # Tile fill and final database
 
 source flow/common/platform.tcl
-read_stage $::env(TILE_BUILD)/5_2_route.odb
+read_stage $::env(TILE_BUILD)/5_3_eco.odb
 set build $::env(TILE_BUILD)
 
 # Fill every row gap, which the kit's deck needs for continuous wells.

@@ -11,10 +11,10 @@ TILE_RTL ?= rtl/dpd_pkg.sv rtl/dpd_tile.sv rtl/dpd_tile_ft.sv rtl/dpd_coef_bank.
             rtl/dpd_lane.sv rtl/dpd_clock_gate.sv
 TILE_PERIOD_PS := 903
 
-# Outline: 1,040 sites wide, derived from the placed area at KERNEL_MEMORY = 5
-# (3,647 um2 filled 68% of the plan's 46.44 um), so that placement lands near
-# 56% and the tree and hold buffers stay within 58%.
-export TILE_WIDTH ?= 56.16
+# Outline: 1,064 sites wide. The first routed tile at 1,040 sites filled 58.8%
+# of its core once the clock tree, hold buffers and repairs were in, so the
+# width was set for 57.5% with the same cells.
+export TILE_WIDTH ?= 57.456
 export TILE_HEIGHT ?= 116.1
 
 # layers: signals up to M6, supply pins on the M6 straps
@@ -37,6 +37,7 @@ TILE_DPL := flow/tile/place_detail.tcl flow/tile/picture.py flow/common/platform
 TILE_CTS := flow/tile/cts.tcl flow/common/platform.tcl $(TILE_SDC)
 TILE_GRT := flow/tile/route_global.tcl flow/common/platform.tcl $(TILE_SDC)
 TILE_DRT := flow/tile/route_detail.tcl flow/common/platform.tcl
+TILE_ECO := flow/tile/eco.tcl flow/common/eco.tcl flow/common/platform.tcl $(TILE_SDC)
 TILE_FINAL := flow/tile/final.tcl flow/common/platform.tcl
 TILE_VIEWS := flow/tile/views.tcl flow/common/platform.tcl $(TILE_SDC)
 
@@ -44,10 +45,15 @@ TILE_VIEWS := flow/tile/views.tcl flow/common/platform.tcl $(TILE_SDC)
 export TILE_SETUP_MARGIN ?= 10
 export TILE_HOLD_MARGIN ?= 10
 
+# ECO margins in ps on extracted parasitics, slew and capacitance in percent
+export ECO_SETUP_MARGIN ?= 5
+export ECO_HOLD_MARGIN ?= 5
+export ECO_SLEW_MARGIN ?= 10
+
 # global-route capacity held back on every layer
 export TILE_ROUTE_ADJUSTMENT ?= 0.25
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-views ci-tile tile-clean
+.PHONY: tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-views ci-tile tile-clean
 
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/1_floorplan.odb
@@ -56,6 +62,7 @@ tile-place: $(TILE)/3_place.odb
 tile-cts: $(TILE)/4_cts.odb
 tile-grt: $(TILE)/5_1_grt.odb
 tile-route: $(TILE)/5_2_route.odb
+tile-eco: $(TILE)/5_3_eco.odb
 tile-final: $(TILE)/final.odb
 tile-gds: $(TILE)/final.gds
 tile-views: $(TILE)/views/dpd_tile.lef $(TILE)/views/dpd_tile_ss.lib $(TILE)/views/dpd_tile_ff.lib $(TILE)/views/dpd_tile_tt.lib
@@ -86,7 +93,10 @@ $(TILE)/grt.stamp: $(TILE)/4_cts.odb $(TILE_GRT) FORCE
 $(TILE)/drt.stamp: $(TILE)/5_1_grt.odb $(TILE_DRT) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(TILE)/final.stamp: $(TILE)/5_2_route.odb $(TILE_FINAL) FORCE
+$(TILE)/eco.stamp: $(TILE)/5_2_route.odb $(TILE_ECO) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- setup=$(ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN) slew=$(ECO_SLEW_MARGIN)
+
+$(TILE)/final.stamp: $(TILE)/5_3_eco.odb $(TILE_FINAL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TILE)/views.stamp: $(TILE)/final.odb $(TILE_VIEWS) $(LIB_TT) FORCE
@@ -132,6 +142,9 @@ $(TILE)/5_1_grt.odb: $(TILE)/grt.stamp
 
 $(TILE)/5_2_route.odb: $(TILE)/drt.stamp
 	$(TILE_ODB) -log $(TILE_LOG)/6_2_route.log flow/tile/route_detail.tcl
+
+$(TILE)/5_3_eco.odb: $(TILE)/eco.stamp
+	$(TILE_ODB) -log $(TILE_LOG)/6_3_eco.log flow/tile/eco.tcl
 
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v &: $(TILE)/final.stamp
 	$(TILE_ODB) -log $(TILE_LOG)/7_final.log flow/tile/final.tcl

@@ -12,12 +12,12 @@ read_stage $::env(TILE_BUILD)/final.odb
 set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_stage $::env(TILE_BUILD)/final_$corner.spef
 
 set views $::env(TILE_BUILD)/views
 write_timing_model -library_name dpd_tile_$corner -scene $corner $views/dpd_tile_$corner.lib
 # The kit has one set of extraction rules, so one SPEF serves every corner.
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/dpd_tile.lef
-    write_spef $views/dpd_tile.spef
+    file copy -force $::env(TILE_BUILD)/final_$corner.spef $views/dpd_tile.spef
 }

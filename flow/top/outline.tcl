@@ -21,8 +21,8 @@ set channel_width 4.824
 set east_channel_min 5.0
 set tile_pitch [format %.3f [expr {ceil(($tile_width + $channel_width) / $grid - 1e-6) * $grid}]]
 
-# Die and clock corridor. The die follows the tile width and is 551.808 um
-# wide for the 56.16 um tile.
+# Die and clock corridor. The die follows the tile width and is 562.56 um
+# wide for the 57.456 um tile.
 set die_width [format %.3f [expr {ceil(($tile_origin_x + 7 * $tile_pitch + $tile_width + $east_channel_min) / $grid - 1e-6) * $grid}]]
 set die_height 122.88
 set corridor_height 5.376

@@ -4,5 +4,4 @@ set ::env(FLOW_CORNERS) ss
 set script_dir [file dirname [info script]]
 source $script_dir/views.tcl
 read_stage $::env(TOP_BUILD)/final.odb
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(TOP_BUILD)/final.spef
+extract_stage $::env(TOP_BUILD)/final.spef

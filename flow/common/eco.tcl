@@ -1,0 +1,79 @@
+# Timing ECO on a routed level
+#
+# The level's script sets stage_in, stage_out, top_layer and sdc, then
+# sources this file.
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set reports [file dirname $stage_out]/reports
+
+# Time on extracted parasitics, as sign-off does
+extract_stage [file rootname $stage_out].spef
+proc timing_line {label} {
+  return [format "%s: setup at SS %.1f ps (TNS %.1f), hold at FF %.1f ps, at SS %.1f ps" $label \
+    [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] \
+    [sta::worst_slack -min -corner ff] [sta::worst_slack -min -corner ss]]
+}
+set before_line [timing_line "before"]
+puts "eco: $before_line"
+
+# Record every net's pins and their places, to find the nets that the
+# repairs touch
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+set before [net_pins]
+
+# Repair slew with a margin, then setup and hold, on the routed parasitics
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Rip up the wires of every net whose pins changed or moved
+set after [net_pins]
+set ripped 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr ripped
+  }
+}
+puts "eco: $ripped nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Time the result on fresh parasitics
+extract_stage [file rootname $stage_out].spef
+set after_line [timing_line "after"]
+puts "eco: $after_line"
+set summary [open $reports/eco_summary.txt w]
+puts $summary $before_line
+puts $summary "$ripped nets routed again"
+puts $summary $after_line
+close $summary
+
+write_db $stage_out
