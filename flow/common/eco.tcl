@@ -37,6 +37,10 @@ proc net_pins {} {
 }
 set before [net_pins]
 
+# Free the HB delay cells for hold repair. The platform bars every *xp*
+# size, but an HB cell gives a buffer's hold delay in about half the cells.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
 # Repair slew with a margin, then setup and hold, on the routed parasitics
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)

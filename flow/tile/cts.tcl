@@ -66,6 +66,10 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# Free the HB delay cells for hold repair. The platform bars every *xp*
+# size, but an HB cell gives a buffer's hold delay in about half the cells.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
 # repair slew, setup and hold
 repair_design
 repair_timing -setup -setup_margin $::env(TILE_SETUP_MARGIN)

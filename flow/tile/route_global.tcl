@@ -12,6 +12,10 @@ set_global_routing_layer_adjustment M2-$::env(TILE_TOP_LAYER) $::env(TILE_ROUTE_
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
+# Free the HB delay cells for hold repair. The platform bars every *xp*
+# size, but an HB cell gives a buffer's hold delay in about half the cells.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
 # repair on global-route parasitics, then reroute what moved
 estimate_parasitics -global_routing
 repair_design

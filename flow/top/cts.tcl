@@ -102,20 +102,27 @@ proc split_level {name input centres half depth} {
 set pitch [expr {[lindex $tile_x 1 0] - [lindex $tile_x 0 0]}]
 split_level clk_tile $root [list $root_x 0] [expr {2 * $pitch}] 3
 
-# Return from the root to the top region with as many repeaters as the tile
-# path has levels, so that the top's registers see the same trunk.
-set source $root
+# Return to the top region from trunk repeater TOP_BRANCH_TAP (0 is the root),
+# so that the top's registers arrive with the tile registers' mean at SS and FF.
+set tap $::env(TOP_BRANCH_TAP)
+if {$tap == 0} {
+  set source $root
+  set tap_x $root_x
+} else {
+  set source [[[$block findInst clk_trunk_$tap] findITerm Y] getNet]
+  set tap_x [expr {$root_x * $tap / (int(ceil($root_x / $step)))}]
+}
 set return_x $::env(TOP_BRANCH_X)
 set count $::env(TOP_BRANCH_REPEATERS)
 for {set index 1} {$index <= $count} {incr index} {
-  set x [expr {$root_x - ($root_x - $return_x) * $index / $count}]
+  set x [expr {$tap_x - ($tap_x - $return_x) * $index / $count}]
   set source [clock_buffer clk_branch_$index $source $x [expr {$trunk_y + 1.08}]]
 }
 set branch $source
 foreach iterm $top_sinks {
   $iterm connect $branch
 }
-puts [format "cts: root at %.3f um, %d trunk repeaters, top branch at %.3f um" $root_x [expr {int(ceil($root_x / $step)) - 1}] $return_x]
+puts [format "cts: root at %.3f um, %d trunk repeaters, top branch from %.3f to %.3f um" $root_x [expr {int(ceil($root_x / $step)) - 1}] $tap_x $return_x]
 
 # Fix the corridor buffers in place
 detailed_placement
@@ -136,30 +143,31 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
   -repair_clock_nets
 
-# Hang each SRAM's clock pin on the nearest leaf of the top's tree
-set leaves {}
+# Hang each SRAM's clock pin on the nearest buffer of the top tree's upper
+# levels, which arrive 60 to 100 ps before the leaves. The SRAM then samples
+# its inputs early enough to need no hold buffers (it asks for 50 ps of hold),
+# and its read data has the same time to spare.
+set feeds {}
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]]} {
-    set net [[$inst findITerm Y] getNet]
-    if {[string match *clk_branch* [$inst getName]] || [string match *clk_branch* [$net getName]]} {
-      lappend leaves $inst
-    }
+  set name [$inst getName]
+  if {[string match clkbuf_* $name] && ![string match clkbuf_leaf_* $name] && [string match *clk_branch* $name]} {
+    lappend feeds $inst
   }
 }
 foreach iterm $sram_pins {
   set box [$iterm getBBox]
   set best ""
   set best_distance 1e12
-  foreach leaf $leaves {
-    set location [$leaf getLocation]
+  foreach feed $feeds {
+    set location [$feed getLocation]
     set distance [expr {abs([lindex $location 0] - [$box xMin]) + abs([lindex $location 1] - [$box yMin])}]
     if {$distance < $best_distance} {
-      set best $leaf
+      set best $feed
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "cts: no leaf of the top's tree for [[$iterm getInst] getName]"
+    error "cts: no buffer of the top's tree for [[$iterm getInst] getName]"
   }
   $iterm connect [[$best findITerm Y] getNet]
   puts "cts: [[$iterm getInst] getName] clocked by [$best getName]"
@@ -184,6 +192,10 @@ if {[info exists ::env(TOP_TREE_ONLY)]} {
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Free the HB delay cells for hold repair. The platform bars every *xp*
+# size, but an HB cell gives a buffer's hold delay in about half the cells.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 # repair slew, setup and hold
 repair_design

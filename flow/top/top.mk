@@ -118,6 +118,7 @@ top-sources: $(TOP_BUILD)/3_pdn.odb
 export TOP_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
 export TOP_TRUNK_Y ?= 2.16
 export TOP_TRUNK_STEP ?= 100
+export TOP_BRANCH_TAP ?= 3
 export TOP_BRANCH_X ?= 40
 export TOP_BRANCH_REPEATERS ?= 2
 export TOP_GATE_DIRECT ?= 16
@@ -129,7 +130,7 @@ export TOP_HOLD_MARGIN ?= 10
 # global-route capacity held back on every layer
 export TOP_ROUTE_ADJUSTMENT ?= 0.25
 
-TOP_CTS_SETTINGS = buffer=$(TOP_CLOCK_BUFFER) y=$(TOP_TRUNK_Y) step=$(TOP_TRUNK_STEP) branch=$(TOP_BRANCH_X) \
+TOP_CTS_SETTINGS = buffer=$(TOP_CLOCK_BUFFER) y=$(TOP_TRUNK_Y) step=$(TOP_TRUNK_STEP) tap=$(TOP_BRANCH_TAP) branch=$(TOP_BRANCH_X) \
   repeaters=$(TOP_BRANCH_REPEATERS) direct=$(TOP_GATE_DIRECT) setup=$(TOP_SETUP_MARGIN) hold=$(TOP_HOLD_MARGIN)
 
 .PHONY: top-cts top-grt top-route top-final top-gds
