@@ -68,7 +68,12 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "eco: $ripped nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Route only when a net lost its wires, because the router starts over on a
+# database that needs nothing (389,469 markers in its first pass on one).
+if {$ripped > 0} {
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 
 # Time the result on fresh parasitics
 extract_stage [file rootname $stage_out].spef
