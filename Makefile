@@ -160,3 +160,9 @@ reset-xcheck:
 	sed -i 's/assign active_enable = rst | commit;/assign active_enable = commit;/' $(XCHECK_OUT)/rtl_cut/dpd_coef_bank.sv
 	grep -q 'assign active_enable = commit;' $(XCHECK_OUT)/rtl_cut/dpd_coef_bank.sv
 	! XCHECK_RTL=$(XCHECK_OUT)/rtl_cut XCHECK_OUT=$(XCHECK_OUT)/cut scripts/reset_xcheck.sh
+
+# routed layout pictures for the run records
+.PHONY: pictures
+pictures: $(TILE)/final.gds $(TOP_BUILD)/final.gds
+	$(PYTHON_EXE) flow/common/gds_picture.py $(TILE)/final.gds runs/images/tile_route.png 300
+	$(PYTHON_EXE) flow/common/gds_picture.py $(TOP_BUILD)/final.gds runs/images/top_route.png 1600

@@ -1,7 +1,7 @@
 # Timing ECO on a routed level
 #
-# The level's script sets stage_in, stage_out, top_layer and sdc, then
-# sources this file.
+# The level's script reads the routed stage and sets stage_out, spef (from
+# flow/common/extract.tcl), top_layer and sdc, then sources this file.
 
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -9,7 +9,9 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set reports [file dirname $stage_out]/reports
 
 # Time on extracted parasitics, as sign-off does
-extract_stage [file rootname $stage_out].spef
+foreach corner $::corners {
+  read_spef -corner $corner $spef
+}
 proc timing_line {label} {
   return [format "%s: setup at SS %.1f ps (TNS %.1f), hold at FF %.1f ps, at SS %.1f ps" $label \
     [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] \
@@ -75,6 +77,9 @@ if {$ripped > 0} {
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
+# Write the database before extraction, which drops the router's patches
+write_db $stage_out
+
 # Time the result on fresh parasitics
 extract_stage [file rootname $stage_out].spef
 set after_line [timing_line "after"]
@@ -84,5 +89,3 @@ puts $summary $before_line
 puts $summary "$ripped nets routed again"
 puts $summary $after_line
 close $summary
-
-write_db $stage_out

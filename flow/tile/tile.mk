@@ -37,7 +37,7 @@ TILE_DPL := flow/tile/place_detail.tcl flow/tile/picture.py flow/common/platform
 TILE_CTS := flow/tile/cts.tcl flow/common/platform.tcl $(TILE_SDC)
 TILE_GRT := flow/tile/route_global.tcl flow/common/platform.tcl $(TILE_SDC)
 TILE_DRT := flow/tile/route_detail.tcl flow/common/platform.tcl
-TILE_ECO := flow/tile/eco.tcl flow/common/eco.tcl flow/common/platform.tcl $(TILE_SDC)
+TILE_ECO := flow/tile/eco.tcl flow/common/eco.tcl flow/common/extract.tcl flow/common/platform.tcl $(TILE_SDC)
 TILE_FINAL := flow/tile/final.tcl flow/common/platform.tcl
 TILE_VIEWS := flow/tile/views.tcl flow/common/platform.tcl $(TILE_SDC)
 
@@ -144,6 +144,8 @@ $(TILE)/5_2_route.odb: $(TILE)/drt.stamp
 	$(TILE_ODB) -log $(TILE_LOG)/6_2_route.log flow/tile/route_detail.tcl
 
 $(TILE)/5_3_eco.odb: $(TILE)/eco.stamp
+	EXTRACT_ODB=$(TILE)/5_2_route.odb EXTRACT_SPEF=$(TILE)/5_2_route.spef \
+	$(TILE_ODB) -log $(TILE_LOG)/6_3_extract.log flow/common/extract.tcl
 	$(TILE_ODB) -log $(TILE_LOG)/6_3_eco.log flow/tile/eco.tcl
 
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v &: $(TILE)/final.stamp

@@ -65,7 +65,7 @@ $(TOP_STAMPS)/floorplan: FORCE $(TOP_BUILD)/synth.v $(TOP_TILE_LEF) $(TOP_TILE_L
                           | $(LIB_SS) $(LIB_FF)
 	@$(STAMP) $@ $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/outline.tcl \
 	  flow/top/views.tcl flow/top/pins.tcl flow/common/platform.tcl $(TOP_SCAN_SWAP) \
-	  $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_SRAM_LEF) $(FLOW_LEF) \
+	  $(TOP_TILE_LEF) $(TOP_SRAM_LEF) $(FLOW_LEF) \
 	  -- DONT_USE="$(DONT_USE)" FLOW_VT="$(FLOW_VT)"
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
