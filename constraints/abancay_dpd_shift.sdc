@@ -59,11 +59,10 @@ set_input_delay {*}$register_clock -min 0 $register_inputs
 set_output_delay {*}$register_clock -max 2000 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
-# Asynchronous resets
-set_input_delay {*}$core_clock -max 2000 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
-set_input_delay {*}$register_clock -max 2000 [get_ports reg_rst_n]
-set_input_delay {*}$register_clock -min 0 [get_ports reg_rst_n]
+# Asynchronous resets. Their bound below is the path inside the block, so
+# they arrive with the clock edge, as in functional mode.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_input_delay {*}$register_clock 0 [get_ports reg_rst_n]
 
 # rst_n is sampled by a two-flop synchronizer in each clock domain. Bound
 # its path to one core cycle and drop the hold check, which has no meaning

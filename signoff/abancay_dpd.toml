@@ -44,3 +44,40 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request_level_reg", "u_regfile.ack_level_reg"]
+reason = "the register port's request level into clk and the core's acknowledge level into reg_clk, each through a two-flop dpd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.request_write_reg", "u_regport.request_addr[*]_reg", "u_regport.request_wdata[*]_reg"]
+to = ["u_regfile.command_write_reg", "u_regfile.command_addr[*]_reg", "u_regfile.command_wdata[*]_reg"]
+reason = "held on reg_clk from before the request level rises until the acknowledge is seen; clk loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.read_data[*]_reg"]
+to = ["u_regport.answer[*]_reg"]
+reason = "held on clk from before the acknowledge level rises until the request falls; reg_clk loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_core_sync.stage1_reg", "u_reset_sync.u_reg_core_sync.stage1_reg"]
+modes = ["func"]
+reason = "the core reset pin, synchronized into clk and, for the register port, into reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset_sync.u_reg_sync.stage1_reg"]
+modes = ["func"]
+reason = "the register-port reset pin, synchronized into reg_clk"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every writable field of the register map lies in reg_wdata[13:0] (LOOP_DELAY is the highest), so bits 14 to 31 reach no register"

@@ -68,12 +68,28 @@ foreach net [[ord::get_db_block] getNets] {
     incr ripped
   }
 }
-puts "eco: $ripped nets to route again"
+puts "eco: $ripped nets ripped up"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Count the signal nets without wires. The incremental global route also
+# drops the wires of nets whose driver was only resized.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets to route again"
 
 # Route only when a net lost its wires, because the router starts over on a
 # database that needs nothing (389,469 markers in its first pass on one).
-if {$ripped > 0} {
+if {$unrouted > 0} {
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
@@ -86,6 +102,6 @@ set after_line [timing_line "after"]
 puts "eco: $after_line"
 set summary [open $reports/eco_summary.txt w]
 puts $summary $before_line
-puts $summary "$ripped nets routed again"
+puts $summary "$ripped nets ripped up, $unrouted routed again"
 puts $summary $after_line
 close $summary

@@ -28,6 +28,30 @@ foreach blockage [$block getBlockages] {
 }
 odb::dbBlockage_create $block 0 0 [dbu $region_east] [dbu $corridor_height]
 
+# Buffer every port. The DAC codes are driven by a buffer inside each tile
+# and leave straight north above it, where the top has no rows, so their
+# buffers come out again. scan_en is under case analysis, which buffer_ports
+# skips.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+set tile_driven {}
+foreach bterm [$block getBTerms] {
+  if {![string match dac_code* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend tile_driven [$inst getName]
+    }
+  }
+}
+if {[llength $tile_driven]} {
+  remove_buffers {*}$tile_driven
+}
+puts "place: [llength $tile_driven] DAC code port buffers taken out"
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port_buffer \
+  -net_name scan_en_buffered
+
 # Legalize, then repair slew, capacitance and fanout
 detailed_placement
 estimate_parasitics -placement
