@@ -2,7 +2,7 @@
 
 set script_dir [file dirname [info script]]
 source $script_dir/views.tcl
-read_stage $::env(TOP_BUILD)/6_2_route.odb
+read_stage $::env(TOP_BUILD)/6_3_eco.odb
 set build $::env(TOP_BUILD)
 
 # Fill every row gap, which the kit's deck needs for continuous wells.

@@ -133,10 +133,11 @@ export TOP_ROUTE_ADJUSTMENT ?= 0.25
 TOP_CTS_SETTINGS = buffer=$(TOP_CLOCK_BUFFER) y=$(TOP_TRUNK_Y) step=$(TOP_TRUNK_STEP) tap=$(TOP_BRANCH_TAP) branch=$(TOP_BRANCH_X) \
   repeaters=$(TOP_BRANCH_REPEATERS) direct=$(TOP_GATE_DIRECT) setup=$(TOP_SETUP_MARGIN) hold=$(TOP_HOLD_MARGIN)
 
-.PHONY: top-cts top-grt top-route top-final top-gds
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds
 top-cts: $(TOP_BUILD)/5_cts.odb
 top-grt: $(TOP_BUILD)/6_1_grt.odb
 top-route: $(TOP_BUILD)/6_2_route.odb
+top-eco: $(TOP_BUILD)/6_3_eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -159,8 +160,17 @@ $(TOP_STAMPS)/drt: FORCE $(TOP_BUILD)/6_1_grt.odb
 $(TOP_BUILD)/6_2_route.odb: $(TOP_STAMPS)/drt
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/6_2_route.log flow/top/route_detail.tcl
 
-$(TOP_STAMPS)/final: FORCE $(TOP_BUILD)/6_2_route.odb
-	@$(STAMP) $@ $(TOP_BUILD)/6_2_route.odb flow/top/final.tcl
+$(TOP_STAMPS)/eco: FORCE $(TOP_BUILD)/6_2_route.odb
+	@$(STAMP) $@ $(TOP_BUILD)/6_2_route.odb flow/top/eco.tcl flow/top/extract.tcl flow/common/eco.tcl \
+	  $(TOP_PLACE_INPUTS) -- setup=$(ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN) slew=$(ECO_SLEW_MARGIN)
+
+$(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
+	$(TOP_ENV) EXTRACT_ODB=$(TOP_BUILD)/6_2_route.odb EXTRACT_SPEF=$(TOP_BUILD)/6_2_route.spef \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/6_3_extract.log flow/top/extract.tcl
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/6_3_eco.log flow/top/eco.tcl
+
+$(TOP_STAMPS)/final: FORCE $(TOP_BUILD)/6_3_eco.odb
+	@$(STAMP) $@ $(TOP_BUILD)/6_3_eco.odb flow/top/final.tcl
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_STAMPS)/final
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/7_final.log flow/top/final.tcl
