@@ -92,6 +92,7 @@ own-checks:
 	status=0; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) check-alignment || status=1; \
+	$(MAKE) check-port-buffers || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
@@ -111,6 +112,16 @@ check-alignment: $(TOP_BUILD)/final.odb $(TOP_TILE_LEF)
 	$(CHECK_ALIGNMENT) --odb $(TOP_BUILD)/final.odb --report $(TOP_BUILD)/reports/alignment.toml
 	@echo "check-alignment: a 4 um length limit must fail"
 	! $(CHECK_ALIGNMENT) --odb $(TOP_BUILD)/final.odb --max-length 4 --report $(TOP_BUILD)/reports/alignment_must_fail.toml
+
+# DAC code ports, driven by a buffer inside each tile, and a tile from before
+# scan stitching that must fail
+CHECK_PORT_BUFFERS = $(OPENROAD) -python -no_init -no_splash scripts/check_port_buffers.py
+
+.PHONY: check-port-buffers
+check-port-buffers: $(TOP_BUILD)/final.odb $(TILE)/final.odb
+	$(CHECK_PORT_BUFFERS) --top-odb $(TOP_BUILD)/final.odb --tile-odb $(TILE)/final.odb
+	@echo "check-port-buffers: a tile from before scan stitching must fail"
+	! $(CHECK_PORT_BUFFERS) --top-odb $(TOP_BUILD)/final.odb --tile-odb $(TILE)/1_floorplan.odb --all-tile-ports
 
 # flat timing across the hierarchy from both levels' sign-off netlists and
 # parasitics, and a 1 ps skew limit that must fail

@@ -120,7 +120,7 @@ export TOP_TRUNK_Y ?= 2.16
 export TOP_TRUNK_STEP ?= 100
 export TOP_BRANCH_TAP ?= 3
 export TOP_BRANCH_X ?= 40
-export TOP_BRANCH_REPEATERS ?= 2
+export TOP_BRANCH_REPEATERS ?= 3
 export TOP_GATE_DIRECT ?= 16
 
 # repair margins in ps
