@@ -53,7 +53,7 @@ nothing is claimed for it. Results are kept in the README and under ``runs/``.
        pins, so the nets cannot be routed and codes 45 to 47 use wrong next
        symbols.
      - major
-     - A 5.088 um channel east of tile 7. The tail bits and ``east_next_in`` are
+     - A 5.136 um channel east of tile 7. The tail bits and ``east_next_in`` are
        on M6, next to each other.
      - Every bench run checks codes 45 to 47 across word boundaries.
        ``check-floorplan`` checks the pin layers. Routing of the tie-back
@@ -114,7 +114,7 @@ nothing is claimed for it. Results are kept in the README and under ``runs/``.
      - major
      - The tile width is derived from the placed area of the chosen ``M``, with
        room for the tree and hold buffers under 58%. At ``M`` = 5 the tile is
-       56.16 um wide.
+       57.456 um wide.
      - ``check-floorplan``, placed utilization of the tile and the top region.
        Utilization after the tree and hold repair (planned).
    * - DR-10
@@ -123,7 +123,7 @@ nothing is claimed for it. Results are kept in the README and under ``runs/``.
        DAC stub had to jog.
      - minor
      - Tile origins and pitch lie on the 0.192 um grid of M4 to M7 (y = 5.376 um,
-       x = 63.168 + 61.056k).
+       x = 63.168 + 62.4k).
      - ``check-floorplan``, origins, pitch and pin pairs on the grid. Routed
        nets under 15 um (planned).
    * - SR-1

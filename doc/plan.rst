@@ -311,11 +311,13 @@ after scan swap and setup repair, the tile holds 3,649 um\ :sup:`2` of cells
 and taps, which filled 68% of the first planned width of 46.44 um.
 
 The clock tree and about 450 hold buffers still have to fit under the 58%
-target, and about 2 points of the core are kept for them. The placed area must
-therefore stay near 56%, which needs 3,649 / 0.56 / 115.56 = 56.4 um of width.
-The tile is made 1,040 sites of 0.054 um wide (56.16 um), which gives
-3,649 / (56.16 x 115.56) = 56.2% after placement. The tile is then 56.16 x
-116.1 um.
+target, and about 2 points of the core were kept for them: the first routed
+tile was 1,040 sites of 0.054 um wide (56.16 um). Once routed, with its tree,
+clock gates at their registers, hold buffers and repairs, that tile held
+3,815 um\ :sup:`2` of cells and taps, 58.8% of its core (run R12). The tile is
+therefore made 1,064 sites wide (57.456 um), which gives 3,815 / (57.456 x
+115.56) = 57.5% for the same cells. The tile is 57.456 x 116.1 um, and this
+outline is the one fixed at RTL freeze.
 
 Top size
 ~~~~~~~~
@@ -341,26 +343,26 @@ of the top in every tile.
 The tile pitch is the tile width plus a channel of at least 4.824 um, rounded
 up to the grid::
 
-    pitch = ceil((56.16 + 4.824) / 0.192) x 0.192 = 318 x 0.192 = 61.056 um
+    pitch = ceil((57.456 + 4.824) / 0.192) x 0.192 = 325 x 0.192 = 62.4 um
 
-The channels between tiles are then 61.056 - 56.16 = 4.896 um. Tile 0 sits one
+The channels between tiles are then 62.4 - 57.456 = 4.944 um. Tile 0 sits one
 4.824 um channel east of the top region, at x = 58.344 + 4.824 = 63.168 um (329
-steps). Tile 7 ends at 63.168 + 7 x 61.056 + 56.16 = 546.72 um. The die width is
-that edge plus at least 5 um, rounded up to the grid (2,874 steps, 551.808 um),
-which leaves an east channel of 5.088 um. The die height is 640 steps
+steps). Tile 7 ends at 63.168 + 7 x 62.4 + 57.456 = 557.424 um. The die width is
+that edge plus at least 5 um, rounded up to the grid (2,930 steps, 562.56 um),
+which leaves an east channel of 5.136 um. The die height is 640 steps
 (122.88 um), the corridor 28 steps (5.376 um), and the tiles' north edges are
 122.88 - 5.376 - 116.1 = 1.404 um below the die edge.
 
 =====================  =====================  ====================================================
 Region                 Size (um)              Place
 =====================  =====================  ====================================================
-Die                    551.808 x 122.88
-Clock corridor         551.808 x 5.376        South edge, full width
+Die                    562.56 x 122.88
+Clock corridor         562.56 x 5.376         South edge, full width
 Top region             58.344 x 117.504       West end, above the corridor
 Channel to tile 0      4.824                  Between the top region and tile 0
-Tile ``k``             56.16 x 116.1          Origin (63.168 + 61.056k, 5.376), orientation R0
-Channel                4.896                  Between tiles
-East channel           5.088                  East of tile 7, for the tail tie-back
+Tile ``k``             57.456 x 116.1         Origin (63.168 + 62.4k, 5.376), orientation R0
+Channel                4.944                  Between tiles
+East channel           5.136                  East of tile 7, for the tail tie-back
 =====================  =====================  ====================================================
 
 The SRAMs are placed in the west part of the top region and mirrored (MY), so
@@ -420,16 +422,40 @@ Insertion cap                      595
 
 The 530 ps of tree grow to 557 ps with the 5% late derate, which leaves 38 ps
 below the cap. The 300 ps to a tile pin was set for about 450 um of wire to the
-far tile. The wider tile moves that pin to about 520 um, so the top's share of
-the budget is at greater risk, and the 38 ps left after derate must absorb the
-extra trunk delay. Insertion to tile 7 is the first figure to check once the
-tree is built.
+far tile, which the wider tile moves to about 520 um.
 
 Tile pins must arrive within 15 ps of each other and the flops of a tile within
 40 ps of each other, so all tile flops lie within 55 ps. The top's branch is
 matched to their mean, and the whole block then stays within 100 ps of skew as
 long as the top's flops widen that span by no more than 45 ps. The port
 registers must stay within 30 ps of their mean arrival.
+
+As built
+~~~~~~~~
+
+The tile's tree (``flow/tile/cts.tcl``) is built on the free clock only. Every
+clock gate is an ICGx4 at the centre of its ten registers and drives them
+without a tree of its own, since the tool's trees under the gates cost two
+buffer levels. The tool's latency-balancing buffers are taken out. At the top
+(``flow/top/cts.tcl``) a BUFx12f repeater every 76 um carries the clock from the
+west edge to the root at x = 304.9 um. The root splits three times, at 124.8,
+62.4 and 31.2 um on either side, so each tile pin has three buffer levels and
+the same wire from the root. The top's branch leaves the third trunk repeater
+(x = 228.7 um) and returns west to x = 40 um through three repeaters. Every top
+clock gate with more than 16 registers is cloned, one clone for each group of
+at most 16 nearby registers, so that the tool builds one tree over the top's
+registers and gates. Each SRAM's clock pin hangs on a second-level buffer of
+that tree. The figures below are from the routed tile's views and the top after
+its tree, before routing (run T5).
+
+================================  ==============  ==============
+Arrival of ``clk``                SS (ps)         FF (ps)
+================================  ==============  ==============
+Root of the tile tree             215             138
+Tile pins                         358-360         235-237
+Tile registers (views)            474-515         307-334
+Top registers                     425-496         273-324
+================================  ==============  ==============
 
 Tile-to-tile paths run register to register. Tiles 3 and 4 split at the
 root of the tree, where the clock path that two tiles do not share is about
@@ -570,7 +596,7 @@ placed tile and top. The other scripts come with the clock tree and routing.
 ================================================= ================================= ===========================
 Target                                            Limit                             Measured by
 ================================================= ================================= ===========================
-Utilization, tile and top region                  58% and 52%                       ``check-floorplan``
+Utilization, tile and top region                  58% and 52%                       ``check-floorplan``, ``check-final``
 Channel width between tiles                       at most 10 um                     ``check-floorplan``
 Tile origins, pitch and orientation               on the 0.192 um grid, R0          ``check-floorplan``
 Tile-to-tile pin pairs                            aligned within one track          ``check-floorplan``
@@ -578,12 +604,21 @@ Pin sides and layers, SRAM orientation,           as in this plan               
 keep-outs, ``dac_code`` above its tile pin,
 routing layers (M6 tile, M7 top)
 Scan chains from port to port, by clock           19 chains                         ``check-floorplan``
-SLVT share of cells                               at most 25%                       Placement summary
+SLVT share of cells                               at most 25%                       ``check-floorplan``, ``check-final``
 Latency from symbol to code                       constant, at most 18 cycles       Bench run ``workload``
-Tile-to-tile net length                           under 15 um                       Planned, after routing
-Clock insertion over the flat design              at most 595 ps                    Planned, after the tree
-Clock skew over the flat design                   within 100 ps                     Planned, after the tree
-Flat timing across the hierarchy                  setup and hold at SS and FF       Planned, after routing
-Scan shift through every chain                    19 chains                         Planned
-Four-state reset simulation                       no unknown control output         Planned
+Tile-to-tile net length                           under 15 um                       ``check-alignment``
+Clock insertion over the flat design              at most 595 ps                    ``flat-timing``
+Clock skew over the flat design                   within 100 ps                     ``flat-timing``
+Flat timing across the hierarchy                  setup and hold at SS and FF       ``flat-timing``
+Scan shift through every chain                    19 chains                         ``scan-shift``
+Four-state reset simulation                       no unknown control output         ``reset-xcheck``
 ================================================= ================================= ===========================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ac12566, whose tile and top are the ones routed
+and signed off here, together with the outline above (tile 57.456 x 116.1 um,
+die 562.56 x 122.88 um). From now on an RTL change needs a reason from a
+report, a review or a failing test, and its commit names that reason. The
+scripts and constraints may still change to close the layout.

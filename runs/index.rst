@@ -5,8 +5,9 @@ Every run that decided something is listed here, failed ones too. Timing is at
 SS (0.63 V, 100 C) with 5% derates and the specified uncertainty, on placement
 parasitics and ideal clocks unless a row says otherwise. The SRAMs have only a
 typical timing view, so every top-level figure that crosses an SRAM is an
-estimate. Hold, overflow and DRC are not run before the clock tree and routing,
-which are the next stage of work.
+estimate. Hold, overflow and DRC are not run before the clock tree and routing.
+Rows S1 and S2 are whole sign-off runs, whose figures are on extracted
+parasitics with propagated clocks.
 
 ========  =====  ==========================================  ========  ========  ========  ========  =====  ==================================
 Run       Level  Stage reached                               WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
@@ -25,6 +26,17 @@ B2        top    RTL bench after the capture fix             n/a       n/a      
 M1        top    mutants                                     n/a       n/a       n/a       n/a       n/a    passed, four survivors
 M2        top    mutants after the broadcast rework          n/a       n/a       n/a       n/a       n/a    passed, three survivors
 B3        top    broadcast with LOOP_DELAY 0 blocks          n/a       n/a       n/a       n/a       n/a    fails, capture fixed in part
+B4        top    broadcast, LOOP_DELAY 0 error level fixed     n/a       n/a       n/a       n/a       n/a    passes, 101 offsets, 78 blocks
+R10       tile   clock tree trials on R8's placement         +11.0     0         +10.0 FF  n/a       n/a    flop spread 69, 95, then 42 ps
+R11       tile   routed, 56.16 um                            +11.0     0         +10.0 FF  0         0      29,762 instances
+S1        tile   sign-off of R11                             +1.1      0         +8.6      0         pass   fails clocks, electrical
+R12       tile   routed, gates at their registers            +11.9     0         +9.7 FF   0         0      58.8% of the core
+S2        tile   sign-off of R12                             -30.5     -37.3     +3.1      0         pass   fails slack, electrical
+E1        tile   the flow's extraction against sign-off's    +69.4     0         -14.2 FF  n/a       n/a    no corner annotated
+T1        top    clock tree on the placed tile's views       n/a       n/a       n/a       n/a       n/a    tile pin 883 ps at SS
+T2        top    trunk, branch from the root, gated trees    -225.6    n/a       -372.7    n/a       n/a    hold repair out of buffers
+T3        top    trunk 100 um steps, gate clones             +11.3     0         +9.1 FF   n/a       n/a    top flops 64 ps late, 2,072 hold buffers
+T4        top    branch from trunk repeater 3                +11.2     0         +7.0 FF   0         n/a    top mean 425 ps, tiles 443 ps
 ========  =====  ==========================================  ========  ========  ========  ========  =====  ==================================
 
 The hold figures of R6 and R7 are the worst FF slack before the clock tree, at
@@ -176,3 +188,127 @@ M2), the tile through placement with its constraint checks in both modes, the
 top through placement, the floorplan and scan check at both levels and its
 run that must fail, and the early sign-off runs of both levels. The placed
 figures of that rebuild are R8 and R9, and the README quotes them.
+
+B4: LOOP_DELAY 0, the cause
+---------------------------
+
+The ``broadcast`` run with ``+min_delay=0`` failed at block 4, which ran at
+``MU`` 15 and ``LOOP_DELAY`` 0. The engine committed every 1,377 + ``LOOP_DELAY``
+cycles as specified. Block 4 committed at word 8550, but every error pair it
+captured was 0, so its update left the set unchanged and no code showed the
+commit. The testbench then took block 5's commit at word 9931 for block 4's.
+From ``MU`` 12 up the testbench gives each error the sign of its own symbol. At
+``LOOP_DELAY`` 0 that symbol belongs to the word being driven in the same
+cycle, which the testbench's history records only at the next edge, so every
+error read a level of 0::
+
+    capture stored 256 error pairs, 0 valid and nonzero
+    ERROR @8979000 edge 9944: word 9931 matches neither the old set nor any of
+    50 updates of LMS block 4 (starts 7148..7197)
+
+The testbench now takes that level from the word it is driving. The run then
+reached only 92 of the 101 COMMIT offsets, because a commit whose first word has
+equal codes under both sets is seen one word late. It now plans and stops on
+the offsets actually covered, and chains its blocks from ``LOOP_DELAY`` 0 by
+default. The RTL is unchanged.
+
+==============================================  ====================  ==========================
+Run                                             Before                After
+==============================================  ====================  ==========================
+``broadcast``, ``+min_delay=0``                 fails at block 4      passes, 101 offsets, 8 s
+The same on the capture before commit ac12566   fails at block 2      fails at block 2
+==============================================  ====================  ==========================
+
+R10: the tile's clock tree
+--------------------------
+
+The stock tree builder put the 172 clock gates on a tree of their own, built
+two buffer levels under each gate for its ten registers, and then padded the
+free registers with three delay buffers to match::
+
+    [INFO CTS-0033] Balancing latency for clock clk
+    [INFO CTS-0036]  inserted 10 delay buffers
+
+At SS the flops spread from 172 to 241 ps (69 ps). Taking the delay buffers
+out left the gated registers late (95 ps of spread). The tree is now built on
+the free clock alone (``-clk_nets clk``), so each gate drives its ten
+registers directly, and every gate is an ICGx4: the registers then spread from
+162 to 204 ps, with the gated ones at 170 to 204 ps. R12 also moves each gate
+to the centre of its registers, because S1 found a gate 43 um from them.
+
+R11, S1 and R12, S2: the first routed tiles
+-------------------------------------------
+
+R11 routed on M2 to M6 with no global-route overflow and no violation after
+64 iterations of detailed routing (27 minutes on 8 threads). Its sign-off run
+S1 passed 24 checks, DRC, LVS, IR drop and slack among them, and failed two::
+
+    fail slew/func/TT: 68.971 ps (at most 60), u_bank.g_entry[19].shadow_q[7]_reg/CLK; 21 of 2906 pins over
+    fail slew/func/SS: 3082 pins over; worst g_lane[1].u_lane.partial_q[114]_reg/SE 37.64 ns (at most 0.32)
+
+The first was a clock gate placed by its enable logic, 43 um from its ten
+registers. The second was ``scan_en``, which drives 3,078 scan-enable pins and
+is constant in both modes, so the timer gave it no slew and repair never
+buffered it. R12 places every gate at the centre of its registers and repairs
+``scan_en`` with its case analysis lifted. Its sign-off run S2 passed the clock
+checks and failed on 17 pins at 330 to 344 ps of slew (limit 320) and on setup::
+
+    fail setup/func/SS: -0.030478 ns (at least 0), u_ft.own_q[2]_reg/QN to g_lane[0].u_lane.partial_q[24]_reg/D
+
+The flow read this path at +69 ps (E1), so it had no reason to repair it. R12
+also filled 58.8% of the core, over the 58% target, so the tile was widened
+from 56.16 to 57.456 um (1,064 sites), and the die from 551.808 to 562.56 um.
+
+E1: extraction in the flow
+--------------------------
+
+The flow's own extraction in a session with both corners defined annotated
+neither of them, so its timing ran on pin loads alone. It also gave the vias no
+resistance. With the SPEF from the same extraction read at each corner, and the
+platform's via resistances set first, the flow reads exactly what sign-off
+reads:
+
+=========================  ==============  ==============
+Figure, R12                Flow, before    Flow, after
+=========================  ==============  ==============
+Setup at SS                +69.4 ps        -30.5 ps
+Hold at FF                 -14.2 ps        +3.1 ps
+Sign-off (S2)              -30.5 ps        +3.1 ps
+=========================  ==============  ==============
+
+A timing ECO on the routed database (``flow/common/eco.tcl``) now repairs slew
+with a 10% margin, setup and hold on these parasitics, and routes the touched
+nets again. The tile's views are written from the same extraction.
+
+T1 to T4: the top's clock tree
+------------------------------
+
+The top builds its own trunk along the corridor, a three-level tree to the
+tile pins, and a branch back to the top region on which the tool builds the
+top's tree (``flow/top/cts.tcl``). T1 ran on views of the placed tile, whose
+clock pin carried the whole unbuilt clock net (916 fF), and is void. T2, with a
+repeater every 60 um, a branch from the root and trees under the large clock
+gates, reached the tile pins at about 345 ps but the top's gated registers at
+607 ps, and hold repair ran out of buffers. T3 took 100 um steps, cloned every
+clock gate into groups of at most 16 registers and ran a two-repeater branch
+from the root:
+
+==========================  =========  =========
+Arrival of clk              SS (ps)    FF (ps)
+==========================  =========  =========
+Root of the tile tree       204        132
+Tile pins                   342-353    226-236
+Tile registers (views)      424-451    274-293
+Top registers, T3           489-547    328-356
+Top registers, T4           404-486    263-321
+==========================  =========  =========
+
+T3's hold repair placed 2,072 buffers, most of them at the SRAM inputs, and the
+legalizer moved cells up to 117 um. T4 takes the branch from the third trunk
+repeater, which brings the top's mean to 425 ps at SS and 276 ps at FF, against
+about 443 and 284 ps for the tiles, and clocks each SRAM from the top tree's
+second level. Of T4's 848 hold endpoints (10 ps margin at FF) 579 are scan
+inputs and 121 SRAM inputs, and repair placed 1,579 buffers with 10.9 um of
+largest displacement. The HB delay cells, which the platform bars, are now
+free for hold repair, which cut the wide tile's hold buffers after the tree
+from 1,537 to 833.
