@@ -190,7 +190,7 @@ if {[info exists ::env(TOP_TREE_ONLY)]} {
 # Repair scan_en with its case analysis lifted, since the timer gives a
 # constant net no slew.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 
 # Free the HB delay cells for hold repair. The platform bars every *xp*
@@ -198,7 +198,7 @@ set_case_analysis 0 [get_ports scan_en]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 # repair slew, setup and hold
-repair_design
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 repair_timing -hold -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN) \
   -max_buffer_percent 40

@@ -123,15 +123,18 @@ export TOP_BRANCH_X ?= 40
 export TOP_BRANCH_REPEATERS ?= 3
 export TOP_GATE_DIRECT ?= 16
 
-# repair margins in ps
+# repair margins in ps, and for slew and capacitance in percent: the long
+# corridor nets came out 13% over the slew limit after routing with none
 export TOP_SETUP_MARGIN ?= 10
 export TOP_HOLD_MARGIN ?= 10
+export TOP_SLEW_MARGIN ?= 20
 
 # global-route capacity held back on every layer
 export TOP_ROUTE_ADJUSTMENT ?= 0.25
 
 TOP_CTS_SETTINGS = buffer=$(TOP_CLOCK_BUFFER) y=$(TOP_TRUNK_Y) step=$(TOP_TRUNK_STEP) tap=$(TOP_BRANCH_TAP) branch=$(TOP_BRANCH_X) \
-  repeaters=$(TOP_BRANCH_REPEATERS) direct=$(TOP_GATE_DIRECT) setup=$(TOP_SETUP_MARGIN) hold=$(TOP_HOLD_MARGIN)
+  repeaters=$(TOP_BRANCH_REPEATERS) direct=$(TOP_GATE_DIRECT) setup=$(TOP_SETUP_MARGIN) hold=$(TOP_HOLD_MARGIN) \
+  slew=$(TOP_SLEW_MARGIN)
 
 .PHONY: top-cts top-grt top-route top-eco top-final top-gds
 top-cts: $(TOP_BUILD)/5_cts.odb
@@ -149,7 +152,7 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts
 
 $(TOP_STAMPS)/grt: FORCE $(TOP_BUILD)/5_cts.odb
 	@$(STAMP) $@ $(TOP_BUILD)/5_cts.odb flow/top/route_global.tcl $(TOP_PLACE_INPUTS) \
-	  -- adjustment=$(TOP_ROUTE_ADJUSTMENT) setup=$(TOP_SETUP_MARGIN) hold=$(TOP_HOLD_MARGIN)
+	  -- adjustment=$(TOP_ROUTE_ADJUSTMENT) setup=$(TOP_SETUP_MARGIN) hold=$(TOP_HOLD_MARGIN) slew=$(TOP_SLEW_MARGIN)
 
 $(TOP_BUILD)/6_1_grt.odb: $(TOP_STAMPS)/grt
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/6_1_grt.log flow/top/route_global.tcl
