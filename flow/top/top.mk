@@ -118,7 +118,7 @@ top-sources: $(TOP_BUILD)/3_pdn.odb
 export TOP_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
 export TOP_TRUNK_Y ?= 2.16
 export TOP_TRUNK_STEP ?= 100
-export TOP_BRANCH_TAP ?= 3
+export TOP_BRANCH_TAP ?= 0
 export TOP_BRANCH_X ?= 40
 export TOP_BRANCH_REPEATERS ?= 3
 export TOP_GATE_DIRECT ?= 16
