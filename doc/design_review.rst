@@ -123,7 +123,7 @@ nothing is claimed for it. Results are kept in the README and under ``runs/``.
        DAC stub had to jog.
      - minor
      - Tile origins and pitch lie on the 0.192 um grid of M4 to M7 (y = 5.376 um,
-       x = 63.168 + 62.4k).
+       x = 63.36 + 62.4k).
      - ``check-floorplan``, origins, pitch and pin pairs on the grid. Routed
        nets under 15 um (planned).
    * - SR-1

@@ -1,7 +1,7 @@
 Abancay-DPD integration notes
 =============================
 
-Abancay-DPD is a hardened block of 562.56 x 122.88 um on ASAP7 that
+Abancay-DPD is a hardened block of 562.752 x 122.88 um on ASAP7 that
 predistorts one PAM4 lane. You place one copy per lane, next to the lane's FEC
 encoder on its west side and its transmitter along its north edge. It contains
 eight copies of the tile ``dpd_tile`` and four kit SRAMs, and it runs on a
@@ -83,7 +83,7 @@ West            ``sym_data``, ``sym_valid``, ``sym_ready``, ``lb_err``, ``lb_val
                 the register port, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``,
                 ``scan_en``, ``scan_in``, ``scan_out`` (237 pins on M4 and M6)
 North           ``dac_code[383:0]`` on M5. Codes ``6k`` to ``6k+5`` sit above tile ``k``,
-                whose origin is at x = 63.168 + 62.4k um.
+                whose origin is at x = 63.36 + 62.4k um.
 South, east     No pins
 ==============  =============================================================================
 

@@ -325,9 +325,11 @@ Top size
 The top region holds the top's own placed cells (1,935 um\ :sup:`2`) and the
 four SRAMs (1,492 um\ :sup:`2`: 16.72 x 42, two of 8.36 x 42 and 14.63 x 6 um),
 3,427 um\ :sup:`2` in all. At 52% that needs 6,590 um\ :sup:`2`, or 56.1 um of
-width at 117.504 um. The region is made 58.344 um wide, which gives 50.0% and
-leaves about 2 points for the clock tree and the feeder's hold delay cells.
-The first planned region of 50.28 um would have been filled to 58.2%.
+width at 117.504 um. The region was first made 58.344 um wide, which gave 50.0%
+after placement, but the routed top with its tree, gate clones, port buffers and
+hold buffers filled 52.02% of it (run T5). The region is therefore 58.536 um
+wide, one grid step more. The first planned region of 50.28 um would have been
+filled to 58.2%.
 Utilization counts the SRAMs as placed area and is measured over the top region.
 The corridor holds only clock buffers, repeaters and routing and is reported as
 a figure of its own.
@@ -346,9 +348,9 @@ up to the grid::
     pitch = ceil((57.456 + 4.824) / 0.192) x 0.192 = 325 x 0.192 = 62.4 um
 
 The channels between tiles are then 62.4 - 57.456 = 4.944 um. Tile 0 sits one
-4.824 um channel east of the top region, at x = 58.344 + 4.824 = 63.168 um (329
-steps). Tile 7 ends at 63.168 + 7 x 62.4 + 57.456 = 557.424 um. The die width is
-that edge plus at least 5 um, rounded up to the grid (2,930 steps, 562.56 um),
+4.824 um channel east of the top region, at x = 58.536 + 4.824 = 63.36 um (330
+steps). Tile 7 ends at 63.36 + 7 x 62.4 + 57.456 = 557.616 um. The die width is
+that edge plus at least 5 um, rounded up to the grid (2,931 steps, 562.752 um),
 which leaves an east channel of 5.136 um. The die height is 640 steps
 (122.88 um), the corridor 28 steps (5.376 um), and the tiles' north edges are
 122.88 - 5.376 - 116.1 = 1.404 um below the die edge.
@@ -356,11 +358,11 @@ which leaves an east channel of 5.136 um. The die height is 640 steps
 =====================  =====================  ====================================================
 Region                 Size (um)              Place
 =====================  =====================  ====================================================
-Die                    562.56 x 122.88
-Clock corridor         562.56 x 5.376         South edge, full width
-Top region             58.344 x 117.504       West end, above the corridor
+Die                    562.752 x 122.88
+Clock corridor         562.752 x 5.376        South edge, full width
+Top region             58.536 x 117.504       West end, above the corridor
 Channel to tile 0      4.824                  Between the top region and tile 0
-Tile ``k``             57.456 x 116.1         Origin (63.168 + 62.4k, 5.376), orientation R0
+Tile ``k``             57.456 x 116.1         Origin (63.36 + 62.4k, 5.376), orientation R0
 Channel                4.944                  Between tiles
 East channel           5.136                  East of tile 7, for the tail tie-back
 =====================  =====================  ====================================================
@@ -619,6 +621,6 @@ RTL freeze
 
 The RTL is frozen at commit ac12566, whose tile and top are the ones routed
 and signed off here, together with the outline above (tile 57.456 x 116.1 um,
-die 562.56 x 122.88 um). From now on an RTL change needs a reason from a
+die 562.752 x 122.88 um). From now on an RTL change needs a reason from a
 report, a review or a failing test, and its commit names that reason. The
 scripts and constraints may still change to close the layout.

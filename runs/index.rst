@@ -37,6 +37,13 @@ T1        top    clock tree on the placed tile's views       n/a       n/a      
 T2        top    trunk, branch from the root, gated trees    -225.6    n/a       -372.7    n/a       n/a    hold repair out of buffers
 T3        top    trunk 100 um steps, gate clones             +11.3     0         +9.1 FF   n/a       n/a    top flops 64 ps late, 2,072 hold buffers
 T4        top    branch from trunk repeater 3                +11.2     0         +7.0 FF   0         n/a    top mean 425 ps, tiles 443 ps
+R13       tile   routed, 57.456 um, HB cells, ECO            +11.1     0         +5.1 FF   0         0      57.3% of the core
+S3        tile   sign-off of R13 before the ECO fix          +11.1     0         +5.1      0         fail   5 opens, GDS without vias
+S4        tile   sign-off of R13                             +11.1     0         +5.1      0         pass   26 pass, no record yet
+S5        tile   sign-off of R13, recorded                   +11.1     0         +5.1      0         pass   SIGNOFF PASS
+T5        top    routed, branch from trunk repeater 3        +23.7     0         +6.9 FF   0         0      region 52.02%
+S6        top    sign-off of T5                              +23.7     0         +6.9      0         pass   28 pass, fails electrical
+F1        top    flat timing of S5 and S6                    -354.7    n/a       +25.5     n/a       n/a    skew 130.5 ps, insertion 499.6 ps
 ========  =====  ==========================================  ========  ========  ========  ========  =====  ==================================
 
 The hold figures of R6 and R7 are the worst FF slack before the clock tree, at
@@ -312,3 +319,74 @@ inputs and 121 SRAM inputs, and repair placed 1,579 buffers with 10.9 um of
 largest displacement. The HB delay cells, which the platform bars, are now
 free for hold repair, which cut the wide tile's hold buffers after the tree
 from 1,537 to 833.
+
+R13 and S3 to S5: the wide tile
+-------------------------------
+
+R13 rebuilt the tile at 57.456 um with the HB delay cells free for hold
+repair, which cut the hold buffers after the tree from 1,537 to 833. Detailed
+routing ended with no violation. The ECO then read setup at -5.1 ps on the
+extracted parasitics and mended it with one threshold swap. Its sign-off run
+S3 found five open nets and a GDS without its vias::
+
+    fail opens: 5 of 27215 signal nets open: g_lane[0].u_lane.symbol_triple[7] ...
+    fail gds/wires: 656920 wires, vias or pins of the database are missing from the GDS
+
+The ECO's incremental global route had dropped the wires of the five nets
+whose driver the swap touched, and the ECO routed only the nets that it had
+ripped up itself. It now routes every signal net that has no wires. The GDS had
+been streamed with a KLayout technology file copied from another checkout,
+whose LEF paths are relative and so pointed nowhere; the flow writes that file
+in place. S4 then passed every check but ``record``, which needs a first
+recorded run, and S5, run with ``--record``, gave SIGNOFF PASS:
+
+==========================  ==============  ================
+Figure (SS unless named)    S2, 56.16 um    S5, 57.456 um
+==========================  ==============  ================
+Setup slack                 -30.5 ps        +11.1 ps
+Hold slack at FF            +3.1 ps         +5.1 ps
+Utilization                 58.8%           57.3%
+IR drop                     not read        0.41%
+Power (TT, workload)        not read        13.3 mW
+Verdict                     FAIL            PASS
+==========================  ==============  ================
+
+``runs/reports/dpd_tile_signoff.txt`` holds S5's verdict,
+``dpd_tile_worst_paths.txt`` its worst setup (SS) and hold (FF) paths, and
+``dpd_tile_congestion.txt`` the global-route congestion of R13, each copied from
+the run's reports. ``runs/images/tile_route.png`` is written by
+``make pictures``.
+
+T5, S6 and F1: the first routed top
+-----------------------------------
+
+T5 routed the top to M7 on R13's views, with the branch from the third trunk
+repeater, in 16 minutes on 8 threads with no violation left. Its ECO repaired
+hold on extracted parasitics and routed 31 nets again (setup +23.7 ps at SS,
+hold +6.9 ps at FF). The sign-off run S6 passed 28 checks, ``levels``, ``slack``,
+``clocks``, ``ir`` (2.21%), LVS and DRC among them, and failed two::
+
+    fail slew/func/SS: 4 pins over; worst place1020/A 0.3623 ns (at most 0.32)
+    fail port_buffers: 384 ports meet logic with no buffer or pad between: dac_code[0] ...
+
+The slew misses are on long corridor nets, which the top now repairs with a
+20% slew margin before routing. The DAC codes leave each tile straight north
+from a BUFx2 inside the tile, which the command cannot see through the hardened
+block; ``scripts/check_port_buffers.py`` stands in and finds that buffer behind
+every one of the 384 ports. The floorplan check found the west region filled
+to 52.02%, against 52%, so tile 0 moves one grid step east (x = 63.36 um), the
+region becomes 58.536 um wide and the die 562.752 um.
+
+F1 timed both levels flat on S5's and S6's netlists and parasitics. Every
+tile-to-tile hop and the feeder's paths into tile 0 met setup and hold at SS
+and FF, but the clock did not balance::
+
+    clk top                   2572      369.0      439.3       70.3
+    clk u_tile0               2906      458.9      490.0       31.1
+    insertion 499.6 ps against 595.0, skew 130.5 ps against 100.0
+
+On extracted parasitics the top's registers arrived 60 ps before the tiles',
+where the estimate after the tree had put them 18 ps before. The branch is
+now taken from the root again. F1's worst path over all paths, -354.7 ps, runs
+from ``scan_in[8]`` through the corridor and tile 4's scan-input hold cell to a
+chain's first scan input, a path that functional mode does not use.
