@@ -255,7 +255,7 @@ def reach(net, depth=0):
             found.append(("flop", term))
         elif master == "dpd_tile" and term.getMTerm().getName().startswith("scan_in"):
             found.append(("tile", term))
-        elif re.match(r"(BUF|HB)", master) and depth < 8:
+        elif re.match(r"(BUF|HB)", master) and depth < 32:
             found += reach(term.getInst().findITerm("Y").getNet(), depth + 1)
     return found
 
