@@ -13,9 +13,7 @@ committed bench pass under Verilator and in the sign-off's design and bench
 checks at both levels, at the chosen ``M`` = 5. The scoreboard compares every
 code of every run with the model, so codes 45 to 47 are checked across word
 boundaries in each run. ``M`` = 3 and ``M`` = 4 have been run only in the tile
-author's own self-check, which is not part of the committed bench. A check
-marked *planned* does not exist yet or needs the clock tree or routing, and
-nothing is claimed for it. Results are kept in the README and under ``runs/``.
+author's own self-check, which is not part of the committed bench. Results are kept in the README and under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +32,8 @@ nothing is claimed for it. Results are kept in the README and under ``runs/``.
      - critical
      - Every clock gate's enable includes its group's synchronous reset.
      - ``core_reset``, codes and registers after a core reset in mid-traffic.
-       Four-state reset simulation (planned).
+       Four-state reset simulation (``reset-xcheck``, three cases pass, and
+       an RTL copy without this reset fails).
    * - DR-2
      - Tiles 3 and 4 split at the root of the clock tree, with about 200 ps of
        unshared clock path at FF. Derate, hold uncertainty and the arrival
@@ -46,7 +45,7 @@ nothing is claimed for it. Results are kept in the README and under ``runs/``.
        minimum -60 ps), built inside the tile and checked at SS too. The feeder's
        outputs get their own hold delay. The top's branch is matched at SS and FF.
      - Flat timing at SS and FF on every tile-to-tile and feeder-to-tile path
-       (planned).
+       (run F2: hold +107.1 ps at FF, setup +256.6 ps at SS on every hop).
    * - DR-3
      - Tile 7 ended 0.02 um inside the die's east edge. Its tail outputs must be
        tied to its own ``east_next_in``, but the tile blocks M1 to M6 over its
@@ -56,8 +55,8 @@ nothing is claimed for it. Results are kept in the README and under ``runs/``.
      - A 5.136 um channel east of tile 7. The tail bits and ``east_next_in`` are
        on M6, next to each other.
      - Every bench run checks codes 45 to 47 across word boundaries.
-       ``check-floorplan`` checks the pin layers. Routing of the tie-back
-       (planned).
+       ``check-floorplan`` checks the pin layers. ``check-alignment`` finds the
+       seven tie-back nets routed, the longest 0.576 um.
    * - DR-4
      - At ``M`` = 5 the entries ``h[i][4]`` need ``x[n-4]``, but the LMS window
        started at ``x[n-3]``, so five of fifteen Volterra entries never adapted.
@@ -105,8 +104,8 @@ nothing is claimed for it. Results are kept in the README and under ``runs/``.
        are 16 um pads on a 40 um grid for each rail, VSS offset by 20 um in x
        and y, with the first column over the SRAMs. Each bump is given as
        points along the M9 straps under its pad.
-     - Sign-off ``ir`` at both levels (planned). ``make top-sources`` writes the
-       bump feed points.
+     - Sign-off ``ir`` at both levels: 0.41% in the tile (S5) and 2.21% in the
+       top (S7). ``make top-sources`` writes the bump feed points.
    * - DR-9
      - At 0.12 um\ :sup:`2` a cell, 26,000 cells fill 59.2% of a 45.36 x 116.1
        um tile before hold buffers and scan growth, and ``M`` = 5 needs about
@@ -116,7 +115,7 @@ nothing is claimed for it. Results are kept in the README and under ``runs/``.
        room for the tree and hold buffers under 58%. At ``M`` = 5 the tile is
        57.456 um wide.
      - ``check-floorplan``, placed utilization of the tile and the top region.
-       Utilization after the tree and hold repair (planned).
+       Routed: 57.3% in the tile and 51.8% in the west region (``check-final``).
    * - DR-10
      - Tiles at y = 5.4 um sat half an M4 track off the top's grid, and origins
        at 55 + 50.36k missed the M5 grid on six tiles, so every channel net and
@@ -125,7 +124,7 @@ nothing is claimed for it. Results are kept in the README and under ``runs/``.
      - Tile origins and pitch lie on the 0.192 um grid of M4 to M7 (y = 5.376 um,
        x = 63.36 + 62.4k).
      - ``check-floorplan``, origins, pitch and pin pairs on the grid. Routed
-       nets under 15 um (planned).
+       nets under 15 um (``check-alignment``: at most 4.968 um).
    * - SR-1
      - The plan did not say which symbols the two error samples belong to, so
        the model and the engine could pair an error with different windows.

@@ -44,6 +44,11 @@ S5        tile   sign-off of R13, recorded                   +11.1     0        
 T5        top    routed, branch from trunk repeater 3        +23.7     0         +6.9 FF   0         0      region 52.02%
 S6        top    sign-off of T5                              +23.7     0         +6.9      0         pass   28 pass, fails electrical
 F1        top    flat timing of S5 and S6                    -354.7    n/a       +25.5     n/a       n/a    skew 130.5 ps, insertion 499.6 ps
+T6        top    routed, region 58.536 um, branch from root  +29.0     0         +4.4 FF   0         0      region 51.8%
+S7        top    sign-off of T6, recorded                    +27.6     0         +5.6      0         pass   27 pass, fails clocks
+S8        top    clocks and electrical with pending rows     n/a       n/a       n/a       n/a       n/a    both OPEN
+F2        top    flat timing of S5 and S7                    -423.2    n/a       -0.8 FF   n/a       n/a    skew 103.2 ps, insertion 541.1 ps
+C1        both   own checks on T6                            n/a       n/a       n/a       n/a       n/a    alignment, scan, reset pass
 ========  =====  ==========================================  ========  ========  ========  ========  =====  ==================================
 
 The hold figures of R6 and R7 are the worst FF slack before the clock tree, at
@@ -390,3 +395,59 @@ where the estimate after the tree had put them 18 ps before. The branch is
 now taken from the root again. F1's worst path over all paths, -354.7 ps, runs
 from ``scan_in[8]`` through the corridor and tile 4's scan-input hold cell to a
 chain's first scan input, a path that functional mode does not use.
+
+T6, S7, S8, F2 and C1: the top as it stands
+-------------------------------------------
+
+T6 rebuilt the top from its floorplan with tile 0 at x = 63.36 um, a 20% slew
+margin on the repairs before routing, and the clock branch from the root with
+three repeaters. Its ECO first placed one hold buffer for a 4.4 ps endpoint,
+after which detailed routing stopped on a pin it could not reach::
+
+    [ERROR DRT-1231] Pin u_coef_master.g_entry\[77\].entry_value\[1\]_reg/SE does not have access point
+
+Hold at FF already met 0 ps, so the top's ECO now repairs hold to 0 ps and left
+the routed database as it was. The sign-off run S7, recorded with
+``--record``, passed 27 checks, among them ``slack`` in both modes at every
+corner (setup +27.6 ps, hold +5.6 ps), ``levels``, ``crossings``, ``ir``
+(2.21%), LVS and DRC, and failed ``clocks``::
+
+    fail port_skew/func/SS/clk: 0.0634 ns (at most 0.04515), u_feeder.in_data[83]_reg/CLK at 0.5063, mean 0.4429; 9 of 118 port registers over
+
+The nine late registers are the feeder's input registers ``in_data[75]`` to
+``in_data[83]``, which the tool's tree put on a leaf two levels below the
+branch. ``electrical`` failed only on the DAC code ports, which its pending row
+marks as a fault of the command. With the pending rows for both, S8 read the two
+checks as OPEN.
+
+F2 timed both levels flat on S5's and S7's netlists and parasitics. Every hop
+meets setup (+256.6 ps at SS) and hold (+107.1 ps at FF). Insertion is
+541.1 ps at SS, and the skew 103.2 ps, 3.2 ps over: the top's registers arrive
+at 454 to 541 ps and the tiles' at 438 to 501 ps. Three placements of the
+branch (T3 from the root, T5 from the third trunk repeater, T6 from the root
+with three repeaters) moved the top's mean to either side of the tiles', but
+the top's own tree spreads its registers over 87 ps, which sets the skew.
+
+==============================  ============  ============  ============
+Flat figure at SS               T5 (F1)       T6 (F2)       Limit
+==============================  ============  ============  ============
+Top registers                   369-439 ps    454-541 ps
+Tile registers                  443-500 ps    438-501 ps
+Skew                            130.5 ps      103.2 ps      100 ps
+Insertion                       499.6 ps      541.1 ps      595 ps
+==============================  ============  ============  ============
+
+C1 ran the project's other checks on T6 and R13: every one of the 1,085
+tile-to-tile pin pairs is at 0 tracks and its net at most 4.968 um long; the 2
+tile chains and the 19 top chains shift their reported lengths (1,453, 1,286
+and 106 flops) in 4 minutes of Icarus; the three four-state reset cases pass;
+every DAC code port meets a BUFx2 inside its tile; and the floorplan check
+passes on both routed levels (tile 57.3%, west region 51.8%, SLVT 0.03% and
+0.2%). Each of these checks also ran once on a bad input and failed, as its
+make target shows.
+
+``runs/reports/abancay_dpd_signoff.txt`` holds S7's verdict,
+``abancay_dpd_worst_paths.txt`` the first paths of its setup (SS) and hold (FF)
+reports, ``abancay_dpd_congestion.txt`` T6's global-route congestion and
+``flat_timing.txt`` F2's tables. ``runs/images/top_route.png`` is written by
+``make pictures``.

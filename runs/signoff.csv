@@ -1,4 +1,20 @@
 name,figure,value
+abancay_dpd,bench_cycles,10061
+abancay_dpd,bench_latency_cycles,13
+abancay_dpd,bench_symbols_per_cycle,48
+abancay_dpd,cell_area_um2,2056.33
+abancay_dpd,core_area_um2,69131.9
+abancay_dpd,die_area_um2,69151
+abancay_dpd,excepted_endpoints,260
+abancay_dpd,exceptions,18
+abancay_dpd,hold_slack_ns,0.005605
+abancay_dpd,max_delays_ns,0.903
+abancay_dpd,period_ns,0.903
+abancay_dpd,power_mw,132.447
+abancay_dpd,setup_slack_ns,0.027627
+abancay_dpd,synth_cells,11180
+abancay_dpd,timed_endpoints,14762
+abancay_dpd,wire_length_um,93463.7
 dpd_tile,bench_cycles,10061
 dpd_tile,bench_latency_cycles,13
 dpd_tile,bench_symbols_per_cycle,48
