@@ -44,7 +44,7 @@ SRAM rest on the SRAMs' typical-only views and are estimates.
 | Tile utilization | 58% | 57.3% | S5, `check-final` | met |
 | Top utilization | 52% | west region 51.8%, corridor 0.7% | `check-final` | met |
 | Channels | at most 10 um | 4.824 and 4.944 um, east 5.136 um | `check-final` | met |
-| Tile pin pairs aligned | within one track | 1,085 pairs, all at 0 tracks | `check-alignment` | met |
+| Tile pin pairs aligned | within one track | 1,078 pairs at 0 tracks, and the 7 tie-back pairs side by side on M6 | `check-alignment` | met |
 | Tile-to-tile nets routed under 15 um | every net | longest 4.968 um | `check-alignment` | met |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.41%, top 2.21% | S5, S7 | met |
 | DRC, LVS | sign-off | no marker beyond the stock blocks' rules, LVS clean, both levels | S5, S7 | met |
