@@ -92,7 +92,7 @@ tests; the bench, coverage and mutants at both levels through `signoff`; the
 tile flow through global placement with its constraint checks in both modes;
 the floorplan and scan check of the placed tile (and one run of it that must
 fail); and the early sign-off runs of the tile on its placed database and of
-the top on its synthesized netlist. From a clean clone with an empty home and build folder it took 14 minutes 29 seconds on 15 cores with a routing run beside it.
+the top on its synthesized netlist. From a clean clone of commit f5b02b5 with an empty home and build folder it took 12 minutes 21 seconds on 15 cores.
 
 `make` builds both levels to GDS and collects the hand-off views (GDS, LEF,
 Liberty per corner, netlists, SPEF and SDC) in `build/handoff/`. `make signoff`
