@@ -39,7 +39,7 @@ TILE_GRT := flow/tile/route_global.tcl flow/common/platform.tcl $(TILE_SDC)
 TILE_DRT := flow/tile/route_detail.tcl flow/common/platform.tcl
 TILE_ECO := flow/tile/eco.tcl flow/common/eco.tcl flow/common/extract.tcl flow/common/platform.tcl $(TILE_SDC)
 TILE_FINAL := flow/tile/final.tcl flow/common/platform.tcl
-TILE_VIEWS := flow/tile/views.tcl flow/common/platform.tcl $(TILE_SDC)
+TILE_VIEWS := flow/tile/views.tcl flow/common/view_limit.tcl flow/common/platform.tcl $(TILE_SDC)
 
 # repair margins in ps: flat timing reads hold inside a tile some 5 ps worse than alone
 export TILE_SETUP_MARGIN ?= 10

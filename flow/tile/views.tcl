@@ -16,6 +16,8 @@ extract_stage $::env(TILE_BUILD)/final_$corner.spef
 
 set views $::env(TILE_BUILD)/views
 write_timing_model -library_name dpd_tile_$corner -scene $corner $views/dpd_tile_$corner.lib
+source flow/common/view_limit.tcl
+limit_view_input_slew $views/dpd_tile_$corner.lib
 # The kit has one set of extraction rules, so one SPEF serves every corner.
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/dpd_tile.lef

@@ -31,6 +31,8 @@ read_spef -corner $corner $build/final_$corner.spef
 
 # Write the timing model of this corner, and the abstract once
 write_timing_model -library_name abancay_dpd_$corner -scene $corner $build/views/abancay_dpd_$corner.lib
+source flow/common/view_limit.tcl
+limit_view_input_slew $build/views/abancay_dpd_$corner.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build/views/abancay_dpd.lef
 }

@@ -123,6 +123,33 @@ set dac_offset [tcl::mathfunc::max 0 {*}$offsets]
 puts [format "place: %d DAC code port buffers in the north strip, rows used %s, largest x offset from the tile pin %.3f um" \
   $dac_buffers $row_use $dac_offset]
 
+# Keep the tile-to-tile nets from repair. Each joins abutting pins of two
+# tiles across a channel without rows; the input slew limit of the tile's
+# view would otherwise have repair buffer the reset hop, which the tile's own
+# output drives at 84.6 ps (R15, SS), away from its straight wire.
+set hops 0
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  if {[llength [$net getBTerms]] > 0 || [llength $iterms] < 2} {
+    continue
+  }
+  set tiles_only 1
+  foreach iterm $iterms {
+    if {[[[$iterm getInst] getMaster] getName] ne "dpd_tile"} {
+      set tiles_only 0
+      break
+    }
+  }
+  if {$tiles_only} {
+    $net setDoNotTouch 1
+    incr hops
+  }
+}
+if {$hops == 0} {
+  error "place: no tile-to-tile net found"
+}
+puts "place: $hops tile-to-tile nets kept from repair"
+
 # Legalize, then repair slew, capacitance and fanout
 detailed_placement
 estimate_parasitics -placement

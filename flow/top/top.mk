@@ -218,7 +218,7 @@ top-views: $(TOP_VIEWS)
 
 $(TOP_STAMPS)/views: FORCE $(TOP_BUILD)/final.odb $(TOP_SPEF)
 	@$(STAMP) $@ $(TOP_BUILD)/final.odb $(TOP_SPEF) flow/top/abstract.tcl flow/top/views.tcl \
-	  flow/common/platform.tcl $(TOP_FUNC_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_TILE_LIB_TT)
+	  flow/common/view_limit.tcl flow/common/platform.tcl $(TOP_FUNC_SDC) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF) $(TOP_TILE_LIB_TT)
 
 $(TOP_VIEWS) &: $(TOP_STAMPS)/views
 	$(TOP_ENV) TILE_LIB_TT=$(TOP_TILE_LIB_TT) VIEW_CORNER=ss $(TOP_OPENROAD) -log $(TOP_LOGS)/8_views_ss.log flow/top/abstract.tcl
