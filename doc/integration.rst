@@ -76,6 +76,16 @@ functional constraints without a driving cell on the clock ports, because
 leaves out the paths inside the block, and its clock pins carry the block's
 minimum and maximum clock tree path.
 
+The setup and hold of each input pin in a timing model are single figures,
+taken at the slew that a BUFx4 gives into the pin, and they hold only near that
+slew. Each input pin of both levels' Liberty views therefore carries a
+``max_transition`` of 100 ps (``flow/common/view_limit.tcl``), so that repair
+at the next level up drives every pin within it and a slew check reads it
+there. Drive the block's inputs within 100 ps. Without the limit, the top had
+driven tile 7's scan inputs at up to 410 ps and its ``scan_en`` at 1.1 ns, and
+flat timing, with the cells inside the tile, missed setup by 42.3 ps while the
+top's own sign-off passed (F4).
+
 ``build/handoff/manifest.toml`` lists every view with its size, its SHA-256, the
 build file it was copied from, the stage that wrote it and the database that the
 stage read, together with the commit and whether the working tree was clean.

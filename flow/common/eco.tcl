@@ -39,14 +39,15 @@ proc net_pins {} {
 }
 set before [net_pins]
 
-# Free the HB delay cells for hold repair. The platform bars every *xp*
-# size, but an HB cell gives a buffer's hold delay in about half the cells.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-
 # Repair slew with a margin, then setup and hold, on the routed parasitics
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+# Free the HB delay cells for hold repair only. The platform bars every *xp*
+# size, but an HB cell gives a buffer's hold delay in about half the cells.
+# Freed before slew repair, they served it as repeaters: the trial T9 put an
+# HB1 on tile 7's corridor scan input, 235 ps of slew and 64 ps of setup lost.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

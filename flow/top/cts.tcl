@@ -238,14 +238,15 @@ repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_M
   -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 set_case_analysis 0 [get_ports scan_en]
 
-# Free the HB delay cells for hold repair. The platform bars every *xp*
-# size, but an HB cell gives a buffer's hold delay in about half the cells.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-
 # repair slew, setup and hold
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN) \
   -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+# Free the HB delay cells for hold repair only. The platform bars every *xp*
+# size, but an HB cell gives a buffer's hold delay in about half the cells.
+# Freed before slew repair, they served it as repeaters: the trial T9 put an
+# HB1 on tile 7's corridor scan input, 235 ps of slew and 64 ps of setup lost.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN) \
   -max_buffer_percent 40
 global_connect

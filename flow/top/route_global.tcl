@@ -13,10 +13,6 @@ set_global_routing_layer_adjustment M2-$::env(TOP_TOP_LAYER) $::env(TOP_ROUTE_AD
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
-# Free the HB delay cells for hold repair. The platform bars every *xp*
-# size, but an HB cell gives a buffer's hold delay in about half the cells.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-
 # repair on global-route parasitics, then reroute what moved
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN) \
@@ -27,6 +23,11 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+# Free the HB delay cells for hold repair only. The platform bars every *xp*
+# size, but an HB cell gives a buffer's hold delay in about half the cells.
+# Freed before slew repair, they served it as repeaters: the trial T9 put an
+# HB1 on tile 7's corridor scan input, 235 ps of slew and 64 ps of setup lost.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN) \
   -max_buffer_percent 40
 global_route -start_incremental
