@@ -131,12 +131,18 @@ export TOP_GATE_DIRECT ?= 16
 export TOP_SETUP_MARGIN ?= 10
 export TOP_HOLD_MARGIN ?= 10
 export TOP_SLEW_MARGIN ?= 20
-export TOP_MAX_WIRE_LENGTH ?= 200
+# Longest signal wire that repair leaves, in um. At 200 um, the last corridor
+# wire to tile 7's scan input reached 135 um, and the ECO's repeater on it (a
+# BUFx2, from its estimate at the 90 ps target) gave 121 ps at the tile pin
+# after routing, over the view's 100 ps (T10).
+export TOP_MAX_WIRE_LENGTH ?= 100
 
 # The ECO repairs hold to 0 ps at the top. Its one hold buffer for a 4.4 ps
 # endpoint (5 ps margin) left a register's scan-enable pin without router
 # access (DRT-1231).
 export TOP_ECO_HOLD_MARGIN ?= 0
+# The ECO repairs slew with the top's own 20% margin, not the tile's 10%.
+export TOP_ECO_SLEW_MARGIN ?= 20
 
 # global-route capacity held back on every layer
 export TOP_ROUTE_ADJUSTMENT ?= 0.25
@@ -175,12 +181,12 @@ $(TOP_BUILD)/6_2_route.odb: $(TOP_STAMPS)/drt
 
 $(TOP_STAMPS)/eco: FORCE $(TOP_BUILD)/6_2_route.odb
 	@$(STAMP) $@ $(TOP_BUILD)/6_2_route.odb flow/top/eco.tcl flow/top/extract.tcl flow/common/eco.tcl \
-	  $(TOP_PLACE_INPUTS) -- setup=$(ECO_SETUP_MARGIN) hold=$(TOP_ECO_HOLD_MARGIN) slew=$(ECO_SLEW_MARGIN)
+	  $(TOP_PLACE_INPUTS) -- setup=$(ECO_SETUP_MARGIN) hold=$(TOP_ECO_HOLD_MARGIN) slew=$(TOP_ECO_SLEW_MARGIN)
 
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
 	$(TOP_ENV) EXTRACT_ODB=$(TOP_BUILD)/6_2_route.odb EXTRACT_SPEF=$(TOP_BUILD)/6_2_route.spef \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/6_3_extract.log flow/top/extract.tcl
-	$(TOP_ENV) ECO_LOG=$(TOP_LOGS)/6_3_eco.log ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	$(TOP_ENV) ECO_LOG=$(TOP_LOGS)/6_3_eco.log ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/6_3_eco.log flow/top/eco.tcl
 
 $(TOP_STAMPS)/final: FORCE $(TOP_BUILD)/6_3_eco.odb
