@@ -63,6 +63,8 @@ S13       tile   sign-off of R15                             +10.9     0        
 S14       top    sign-off of R15                             +13.7     0         +4.7      0         pass   SIGNOFF PASS
 F4        top    flat timing of S13 and S14, both modes      -42.3     n/a       +4.7 FF   n/a       n/a    skew 50.7 ps, insertion 444.1 ps
 C2        both   own checks on R15                           n/a       n/a       n/a       n/a       n/a    all pass but F4's all-path setup
+T9        top    views with a 100 ps input slew limit        +26.7     0         +7.7 FF   0         0      flat -64.0 ps: HB1 repeater
+T10       top    HB cells for hold repair only               +23.8     0         +7.7 FF   0         0      flat pass; one tile pin 121 ps
 ========  =====  ==========================================  ========  ========  ========  ========  =====  ==================================
 
 The hold figures of R6 and R7 are the worst FF slack before the clock tree, at
@@ -652,3 +654,47 @@ from ``scan_in[15]`` and one other scan input along the corridor; T8 met the sam
 paths at +11.1 ps before the north strip was added. The release runs
 (``--release``) and ``--record`` were not run on R15, so ``runs/signoff.csv``
 still holds S5's and S7's figures.
+
+T9, T10: the scan inputs of the far tiles
+-----------------------------------------
+
+F4's two misses had one cause: slew at the tile pins. The tile's timing view
+gives each input pin's setup and hold as single figures, taken at the slew of
+the BUFx4 that the tile's SDC drives into the pin, and it had no limit on the
+slew at its pins, so the top's repair never looked there. A probe of R15's top
+(its final database and SPEF at SS, read with the view) found the slew at
+``u_tile7/scan_in[1]`` at 408 ps, at ``u_tile4`` to ``u_tile7``'s other scan
+inputs 173 to 275 ps, and at ``u_tile5`` to ``u_tile7``'s ``scan_en``, whose pin
+is 32.7 fF, 652 to 1,088 ps. Inside the tile each scan input meets two HB4
+hold cells, which took 368 ps and 121 ps at that slew in flat timing. The top's
+own sign-off read the view's single figures and passed.
+
+Commit fc9e02c gives every input pin of both levels' views a
+``max_transition`` of 100 ps, above the 84.6 ps that a tile's own reset
+output gives at its neighbour's pin, and marks the 1,085 tile-to-tile nets
+dont_touch, so that no repair buffers a hop. T9 ran the top from placement to
+its final stage on R15's tile (whose views only gained the limit), at 8
+threads. Flat timing on the flow's own netlists and SPEF at SS and FF::
+
+    func ss worst setup -64.0 ps, 1 endpoints below zero: scan_in[15] -> u_tile7/u_bank.g_entry[67].active_q[1]_reg/SI
+       1   13.7  235.1  140.3  959.3 v wire2728/Y (HB1xp67_ASAP7_75t_R)
+       1    0.9   41.4  203.7 1163.1 v u_tile7/hold2927/Y (HB4xp67_ASAP7_75t_R)
+
+The ECO's slew repair had put an HB1xp67 on the last wire to tile 7, since the
+ECO freed the HB delay cells before slew repair. Commit 877b836 frees them only
+for hold repair, in the ECO of both levels and in the top's tree and
+global-route stages. The tile's ECO then gave the same database as before, so
+the tile stayed R15's. T10 (877b836, 8 threads) passed flat timing in both
+modes at SS and FF: setup over all paths +10.9 ps at SS (inside tile 1), hold
++7.8 ps at FF, skew 50.6 ps at SS and 44.4 ps at FF, insertion 444.3 ps. A
+slew check of T10's top against the view's limit still found one pin over it::
+
+    u_tile7/scan_in[1]                    100.00  121.41  -21.41 (VIOLATED)
+
+The corridor wire before it ran 135 um, under the 200 um wire limit, and the
+ECO's repeater for it was a BUFx2, chosen at the tile's 10% slew margin on its
+estimate, which gave 101 ps at its own output after routing. Commit 6233f16
+breaks the top's wires at 100 um and gives the top's ECO its own 20% slew
+margin. A clean rebuild of 877b836 was started beside T10 and stopped at the
+top's ECO on this finding.
+

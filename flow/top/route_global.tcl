@@ -22,7 +22,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+# Keep the repeaters that slew repair placed: in T11 setup repair at global
+# route removed five of them from tile 7's scan input, which left one wire of
+# 370 um and 113 ps at the tile pin after the ECO.
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -skip_buffer_removal
 # Free the HB delay cells for hold repair only. The platform bars every *xp*
 # size, but an HB cell gives a buffer's hold delay in about half the cells.
 # Freed before slew repair, they served it as repeaters: the trial T9 put an
