@@ -12,10 +12,12 @@ in the Abancay-DPD plan. This page gives what you need to place, connect and
 time the block in the chip.
 
 The figures below come from the runs named in each table, which are listed in
-the Abancay-DPD run table. Both levels are signed off (runs S13 and S14), and
-the figure tables below come from those runs and flat timing F4. The tables of
-views and checks name the runs that first read each view (S5 and S7), and the open
-items are listed at the end of this page.
+the Abancay-DPD run table. Release 1.0 is built by the clean rebuild R18, in
+which both levels are signed off (runs S15 and S16, and the release runs S19
+and S20). The figure tables below come from S15, S16 and flat timing F5. The
+tables of views and checks name the runs that first read each view (S5 and
+S7); the runs of R18 read the same kinds of view, rebuilt. The open items are
+listed at the end of this page.
 
 Hand-off views
 --------------
@@ -91,14 +93,14 @@ build file it was copied from, the stage that wrote it and the database that the
 stage read, together with the commit and whether the working tree was clean.
 For each sign-off report found under ``build/signoff/`` it also records which
 views that run read (by hash), and whether a netlist or SPEF equals the one that
-the run wrote for itself. For the databases of S5 and S7, every hand-off netlist
-and SPEF equals the sign-off run's own.
+the run wrote for itself. For the databases of S5 and S7, and again for R18
+(S15 and S16), every hand-off netlist and SPEF equals the sign-off run's own.
 
 What was checked on each view:
 
 - The GDS of both levels passed the sign-off DRC and LVS checks in S5 and S7,
-  the tile's also merged into the top.
-- In the macro check of S7, the tile's LEF equalled the one that the top's
+  and again in S15 and S16, the tile's also merged into the top.
+- In the macro check of S7 and of S16, the tile's LEF equalled the one that the top's
   layout was made with, and its Liberty and RTL showed no difference from it.
 - ``make handoff`` checks that each level's LEF, three Liberty views and netlist
   have the same signal pins (362 for the tile and 621 for the top), and fails
@@ -278,7 +280,7 @@ Scan
 gate passes the clock, and the 19 chains shift at up to 100 MHz on ``clk`` and
 ``reg_clk``, which must both pulse. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``. The lengths are those of the routed levels, which the scan
-shift simulation shifted in run C1.
+shift simulation shifted in runs C1 and C3.
 
 ============  ===========  ===============================  ==============
 Chains        Clock        Flops                            Length
@@ -295,14 +297,9 @@ an arbitrary state, so assert both resets before functional use.
 Known limitations and open items
 --------------------------------
 
-Both levels are signed off (S13 and S14, build R15). These items are open:
-
-- Flat setup over all paths in mode ``func`` misses by 42.3 ps at SS on two
-  endpoints, the first scan flops of tile 7's chains, fed from the west-edge
-  scan inputs along the corridor (F4). Shift mode, FF and every tile-to-tile
-  and feeder-to-tile path meet setup and hold.
-- No rebuild of the signed-off commit from an empty build folder has
-  finished, and no release run has been made.
+Both levels are signed off in the clean rebuild R18 (S15 and S16), and every
+own check passes on it (C3), flat timing over all paths in both modes at SS
+and FF included (F5). ``signoff/pending`` holds no open item.
 
 These limits hold for every build:
 

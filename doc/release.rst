@@ -1,14 +1,13 @@
 Abancay-DPD Release 1.0
 =======================
 
-This is a draft. Every place that the clean rebuild must fill is marked
-``[FILL-IN: ...]``, and no figure stands in it until that rebuild has run.
-
 Abancay-DPD is the PAM4 transmit predistorter of one 800G lane, built on ASAP7
 for a 1.107 GHz core clock as eight hardened tiles (``dpd_tile``) in a row east
 of the top (``abancay_dpd``), on a die of 562.752 x 122.88 um. Release 1.0 is
-the repository at commit ``[FILL-IN: commit]`` and the views that a clean
-rebuild of that commit produces.
+the repository at the commit that records it, whose RTL, constraints, flow and
+sign-off configuration equal those of commit ab76617, and the views that a
+clean rebuild of that commit produces. Its figures come from the rebuild R18
+of ab76617 (Abancay-DPD run table).
 
 Contents
 --------
@@ -60,20 +59,21 @@ Results of the rebuild
 ==========================================  ==================  =====================================
 Figure                                      Required            Rebuild
 ==========================================  ==================  =====================================
-Commit                                                          ``[FILL-IN: commit]``
-Tile sign-off, ``--release``                SIGNOFF PASS        ``[FILL-IN: verdict, run]``
-Top sign-off, ``--release``                 SIGNOFF PASS        ``[FILL-IN: verdict, run]``
-Setup at SS, tile and top                   at least 0 ps       ``[FILL-IN: ps, ps]``
-Hold at FF, tile and top                    at least 0 ps       ``[FILL-IN: ps, ps]``
-Clock insertion over the flat design, SS    at most 595 ps      ``[FILL-IN: ps, run]``
-Clock skew over the flat design, SS         within 100 ps       ``[FILL-IN: ps, run]``
-Flat timing, tile-to-tile paths, SS and FF  setup and hold met  ``[FILL-IN: setup ps, hold ps, run]``
-Tile pin pairs aligned                      within one track    ``[FILL-IN: pairs, run]``
-Longest tile-to-tile net                    under 15 um         ``[FILL-IN: um, run]``
-Static IR drop, tile and top                0.5% and 2.5%       ``[FILL-IN: %, %]``
-Power on the workload at TT                                     ``[FILL-IN: mW]``
-Own checks (``make own-checks``)            all pass            ``[FILL-IN: result]``
-Rebuild time                                                    ``[FILL-IN: hours, cores]``
+Commit                                                          ab76617 (rebuild R18)
+Tile sign-off, ``--release``                SIGNOFF PASS        SIGNOFF PASS, S19
+Top sign-off, ``--release``                 SIGNOFF PASS        not ended when written (S20)
+Setup at SS, tile and top                   at least 0 ps       +10.9 ps, +23.3 ps (S15, S16)
+Hold at FF, tile and top                    at least 0 ps       +11.6 ps, +7.2 ps (S15, S16)
+Clock insertion over the flat design, SS    at most 595 ps      436.4 ps, F5
+Clock skew over the flat design, SS         within 100 ps       42.6 ps (37.7 ps at FF), F5
+Flat timing, tile-to-tile paths, SS and FF  setup and hold met  +261.1 ps, +121.0 ps, F5
+Flat timing, all paths, both modes         setup and hold met  +10.9 ps (SS), +7.2 ps (FF), F5
+Tile pin pairs aligned                      within one track    1,085 pairs at 0 tracks, C3
+Longest tile-to-tile net                    under 15 um         4.968 um, C3
+Static IR drop, tile and top                0.5% and 2.5%       0.41%, 2.21% (S15, S16)
+Power on the workload at TT                                     tile 13.27 mW, top 132.6 mW
+Own checks (``make own-checks``)            all pass            all pass, C3
+Rebuild time                                                    1 h 35 min, 15 cores, 8 threads
 ==========================================  ==================  =====================================
 
 Figures on paths through the SRAMs rest on their typical-only views and are

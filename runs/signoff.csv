@@ -2,31 +2,31 @@ name,figure,value
 abancay_dpd,bench_cycles,10061
 abancay_dpd,bench_latency_cycles,13
 abancay_dpd,bench_symbols_per_cycle,48
-abancay_dpd,cell_area_um2,2056.33
+abancay_dpd,cell_area_um2,2093.91
 abancay_dpd,core_area_um2,69131.9
 abancay_dpd,die_area_um2,69151
 abancay_dpd,excepted_endpoints,260
 abancay_dpd,exceptions,18
-abancay_dpd,hold_slack_ns,0.005605
+abancay_dpd,hold_slack_ns,0.007193
 abancay_dpd,max_delays_ns,0.903
 abancay_dpd,period_ns,0.903
-abancay_dpd,power_mw,132.447
-abancay_dpd,setup_slack_ns,0.027627
+abancay_dpd,power_mw,132.644
+abancay_dpd,setup_slack_ns,0.023313
 abancay_dpd,synth_cells,11180
 abancay_dpd,timed_endpoints,14762
-abancay_dpd,wire_length_um,93463.7
+abancay_dpd,wire_length_um,93834.6
 dpd_tile,bench_cycles,10061
 dpd_tile,bench_latency_cycles,13
 dpd_tile,bench_symbols_per_cycle,48
-dpd_tile,cell_area_um2,3767.94
+dpd_tile,cell_area_um2,3783.25
 dpd_tile,core_area_um2,6639.62
 dpd_tile,die_area_um2,6670.64
 dpd_tile,excepted_endpoints,0
 dpd_tile,exceptions,2
-dpd_tile,hold_slack_ns,0.005138
+dpd_tile,hold_slack_ns,0.011634
 dpd_tile,period_ns,0.903
-dpd_tile,power_mw,13.2618
-dpd_tile,setup_slack_ns,0.011076
+dpd_tile,power_mw,13.2663
+dpd_tile,setup_slack_ns,0.010938
 dpd_tile,synth_cells,26798
 dpd_tile,timed_endpoints,12376
-dpd_tile,wire_length_um,160144
+dpd_tile,wire_length_um,160440
