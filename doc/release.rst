@@ -61,7 +61,7 @@ Figure                                      Required            Rebuild
 ==========================================  ==================  =====================================
 Commit                                                          ab76617 (rebuild R18)
 Tile sign-off, ``--release``                SIGNOFF PASS        SIGNOFF PASS, S19
-Top sign-off, ``--release``                 SIGNOFF PASS        not ended when written (S20)
+Top sign-off, ``--release``                 SIGNOFF PASS        SIGNOFF PASS, S20
 Setup at SS, tile and top                   at least 0 ps       +10.9 ps, +23.3 ps (S15, S16)
 Hold at FF, tile and top                    at least 0 ps       +11.6 ps, +7.2 ps (S15, S16)
 Clock insertion over the flat design, SS    at most 595 ps      436.4 ps, F5

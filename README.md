@@ -22,7 +22,7 @@ NUM_THREADS=8`, in one piece, in 1 hour 35 minutes on 15 cores. On R18:
 - `signoff run` gives **SIGNOFF PASS** for `dpd_tile` (S15, 28 passed) and
   `abancay_dpd` (S16, 30 passed), with the locked limits compared.
 - The `--record` runs (S17, S18) wrote `runs/signoff.csv`, and the release
-  runs with the release bars (`--release`, S19 and S20) give SIGNOFF PASS for the tile (S19); the top's release run (S20) had not ended when this was written.
+  runs with the release bars (`--release`, S19 and S20) give SIGNOFF PASS for both levels (S19, S20).
 - Every own check passes (C3): flat timing over all paths in both modes at SS
   and FF, clock insertion and skew, tile-to-tile alignment and net length,
   the floorplan targets, scan shift through every chain and the four-state
