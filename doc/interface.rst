@@ -95,6 +95,30 @@ squelch words included. While the core is in reset and until the first word
 has passed the pipeline, every code is 128. Tile ``k`` drives codes ``6k`` to
 ``6k+5``.
 
+Polarity
+~~~~~~~~
+
+From release 1.1 the block can invert its output, so that a lane whose
+differential pair is swapped between the DAC and the modulator is corrected
+inside the block. While the active polarity is 1, every code that is driven
+outside reset is ``255 - code``, where ``code`` is the code given above, so a
+squelch word drives 127. While it is 0, every code is as above. While the core
+is in reset every code is 128, whatever the polarity held, and a core reset
+sets the polarity to 0.
+
+The polarity is set like a coefficient. A write to POLARITY sets every tile's
+shadow polarity, and the next commit, requested by the register port or by the
+LMS engine, makes it active together with the shadow bank. The codes of the
+marked word are the first ones that use the new polarity, in every tile, and
+a write with no commit after it changes no code. POLARITY reads back the
+value last written to it, which is the one that the next commit makes active.
+It is not an entry of the coefficient set, so PARAM still counts 86 entries,
+and the LMS engine never reads or writes it.
+
+The loopback error samples are taken after the swapped pair, whose swap the
+polarity corrects. The update rule of the LMS engine is therefore the same for
+either polarity.
+
 Coefficient set
 ---------------
 
@@ -163,6 +187,9 @@ Address         Name        Access  Reset        Fields
 0x004           COMMIT      WO      none         Writing 1 to [0] requests a commit.
 0x005           PARAM       RO      0x00005605   [3:0] ``M``; [15:8] entries in the
                                                  set (86).
+0x07F           POLARITY    RW      0            [0] ``INVERT``, the polarity of the
+                                                 DAC codes (from release 1.1, see
+                                                 `Polarity`_).
 0x100 + ``e``   COEF        RW      see above    [9:0] entry ``e`` as two's
                                                  complement; a read returns it
                                                  sign-extended to 32 bits. A write
@@ -173,7 +200,8 @@ Commit
 ~~~~~~
 
 A write to COEF updates the master copy and sends the entry to every tile's
-shadow bank. A write of 1 to COMMIT marks the next word that the block enters
+shadow bank. A write to POLARITY is carried out in the same way and waits in
+the same places. A write of 1 to COMMIT marks the next word that the block enters
 after the write has been carried out in the core; that word is entered before
 ``reg_ack`` rises. ``COMMIT_BUSY`` is high from the cycle in which the core takes
 the COMMIT write, or the engine requests its commit, until the marked word has
@@ -226,8 +254,11 @@ COEF read while the engine is busy                     Returns the master copy a
 CTRL write while the engine is busy                    Carried out; clearing ``LMS_ENABLE`` stops the
                                                        engine after the block in progress commits.
 LMS_CFG write while the engine is busy                 Carried out; it applies from the next block.
+POLARITY write while the engine is busy                Acknowledged and dropped; ``DROPPED`` is set,
+                                                       and POLARITY keeps its value.
 COEF write during the 10 cycles after a commit         Held back until they have passed, then
                                                        carried out.
+POLARITY write during the 10 cycles after a commit     Held back like a COEF write.
 COMMIT write while ``COMMIT_BUSY`` is high             Marks a word after the pending one; both
                                                        commits take place.
 =====================================================  ===========================================
@@ -266,7 +297,8 @@ Reset           Minimum length         What it clears
 ==============  =====================  ==================================================
 ``rst_n``       40 ``clk`` cycles      Everything on ``clk``: the pipeline (every code
                 and 4 ``reg_clk``      becomes 128), the master copy and every tile's
-                cycles                 banks (reset set), CTRL, LMS_CFG, STATUS, the
+                cycles                 banks (reset set), CTRL, LMS_CFG, STATUS,
+                                       POLARITY and every tile's polarity (0), the
                                        capture and the LMS engine.
 ``reg_rst_n``   4 ``reg_clk`` cycles   The ``reg_clk`` side of the register port.
 ==============  =====================  ==================================================

@@ -648,3 +648,54 @@ and signed off here, together with the outline above (tile 57.456 x 116.1 um,
 die 562.752 x 122.88 um). From now on an RTL change needs a reason from a
 report, a review or a failing test, and its commit names that reason. The
 scripts and constraints may still change to close the layout.
+
+Release 1.1: DAC polarity inversion
+-----------------------------------
+
+Release 1.1 adds one function to the frozen design, a polarity bit that
+complements every DAC code, so that a lane whose differential pair is swapped
+between the DAC and the modulator is corrected inside the block. It is made as
+an ECO: ``rtl/``, ``tb/``, ``model/``, ``constraints/`` and ``flow/`` stay as
+release 1.0 has them, so that ``make`` still rebuilds release 1.0, and the
+change is the patch ``eco/polarity/polarity.patch``, which ``make`` applies to
+a copy under ``build/polarity/src``, and the ECO scripts in ``eco/polarity``,
+which edit the routed databases of release 1.0.
+
+The bit is a register of the register map (POLARITY, 0x07F), not an entry of
+the coefficient set, so ``COEF_ENTRIES`` and PARAM stay at 86 and the LMS
+engine never touches it. A POLARITY write takes the path of a COEF write: the
+register file selects the chain for it, the coefficient master sends it on the
+write chain at entry 127 (``POLARITY_ENTRY``, outside the set), and keeps the
+written bit for read-back. Since the register address ends in the same seven
+bits, the entry field of the chain needs no new logic.
+
+Each tile decodes entry 127 in its coefficient bank and holds the bit like a
+coefficient: a shadow bit behind its own clock gate, loaded by the write, and
+an active bit on the active bank's gated clock, loaded by the commit at edge 10
+together with the set. The active bit then travels with the word through the
+lane's first and second compute stages, beside their valid bits, and reaches
+the output register at edge 13 with the marked word. The output register loads
+its old input XOR (bit and not reset), so a reset still loads 128.
+
+===============================  ==========  ===============================================
+Register                         Clock       Loads
+===============================  ==========  ===============================================
+``u_bank.polarity_shadow_reg``   own gate    chain bit 0 on a write to entry 127, 0 in reset
+``u_bank.polarity_reg``          active      the shadow bit on a commit, 0 in reset
+``first_invert_q_reg``           ``clk``     the active bit, beside ``first_valid_q``
+``second_invert_q_reg``          ``clk``     the first stage's bit, beside ``second_valid_q``
+===============================  ==========  ===============================================
+
+Synthesis merges the six lanes' copies of the two pipeline bits into one pair,
+as it does their valid bits, and the ECO builds that pair.
+
+The ECO scripts find every object by name and query. Each level's script
+lifts the fill, adds the new cells at the centre of what they connect to, and
+legalizes them with every release 1.0 cell locked. It then repairs slew, setup
+and hold with every release 1.0 cell and net dont_touch, so that only new cells
+and nets are sized or buffered, and routes again only the nets whose pins
+changed. The release 1.0 fill is put back wherever no new cell stands, and the
+rest is filled. New flip-flops are scan flip-flops stitched into the nearest
+link of their level's chains, each behind a buffer on its scan input, and take
+their clock from an existing leaf. Release 1.0 holds no spare cells, so the
+change takes new base layers at both levels.
