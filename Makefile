@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include flow/common/common.mk
 include flow/tile/tile.mk
 include flow/top/top.mk
+include eco/polarity/polarity.mk
 
 SIGNOFF ?= signoff
 CHECK_FLOORPLAN = $(OPENROAD) -python -no_init -no_splash scripts/check_floorplan.py
@@ -31,12 +32,25 @@ function:
 	$(SIGNOFF) run signoff/dpd_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/dpd_tile.function
 	$(SIGNOFF) run signoff/abancay_dpd.toml --only lock,design,bench,coverage,mutants --out build/ci/abancay_dpd.function
 
+# the same for release 1.1, on the patched copy of the sources
+.PHONY: function-polarity
+function-polarity: polarity-src
+	$(SIGNOFF) run signoff/dpd_tile_polarity.toml --only lock,design,bench,coverage,mutants --out build/ci/dpd_tile_polarity.function
+	$(SIGNOFF) run signoff/abancay_dpd_polarity.toml --only lock,design,bench,coverage,mutants --out build/ci/abancay_dpd_polarity.function
+
 # Constraints and taps of both levels before routing. CI places the tile
 # alone, so the top is judged on its synthesized netlist.
 .PHONY: early
 early: $(TILE)/3_1_gpl.odb $(TOP_BUILD)/synth.v
 	$(SIGNOFF) run signoff/dpd_tile.toml --early $(TILE)/3_1_gpl.odb
 	$(SIGNOFF) run signoff/abancay_dpd.toml --early $(TOP_BUILD)/synth.v
+
+# Release 1.1 starts from the routed release 1.0 databases, which CI does not
+# build, so both changed levels are judged on their synthesized netlists.
+.PHONY: early-polarity
+early-polarity: $(POL_TILE)/synth.v $(POL_TOP)/synth.v
+	$(SIGNOFF) run signoff/dpd_tile_polarity.toml --early $(POL_TILE)/synth.v --out build/ci/dpd_tile_polarity.early
+	$(SIGNOFF) run signoff/abancay_dpd_polarity.toml --early $(POL_TOP)/synth.v --out build/ci/abancay_dpd_polarity.early
 
 # floorplan and scan targets of the placed tile, and one run that must fail
 .PHONY: check-floorplan
@@ -57,32 +71,90 @@ mutant-proofs:
 	done
 
 .PHONY: ci
-ci: model-test function mutant-proofs ci-tile check-floorplan early
+ci: model-test function function-polarity mutant-proofs ci-tile check-floorplan early early-polarity
 	@echo "ci: all passed"
 
 # hand-off views of both levels
 include flow/handoff.mk
 
+
 # sign-off of both levels, tile first, since the top's levels check reads its run
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff signoff-tile signoff-top own-checks
+.PHONY: signoff signoff-tile signoff-top own-checks signoff-tile-polarity signoff-top-polarity own-checks-polarity
 signoff-tile: $(TILE)/synth.v $(TILE)/final.odb $(TILE)/final.gds
 	$(SIGNOFF) run signoff/dpd_tile.toml
 
 signoff-top: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TILE_HANDOFF)
 	$(SIGNOFF) run signoff/abancay_dpd.toml
 
+signoff-tile-polarity: polarity-tile
+	$(SIGNOFF) run signoff/dpd_tile_polarity.toml
+
+signoff-top-polarity: polarity-top
+	$(SIGNOFF) run signoff/abancay_dpd_polarity.toml
+
+own-checks-polarity: polarity-tile polarity-top
+	$(MAKE) own-checks OWN_TILE=$(POL_TILE) OWN_TOP=$(POL_TOP) OWN_TILE_LEF=$(POL_TILE)/views/dpd_tile.lef \
+	  OWN_TILE_SIGNOFF=build/signoff/dpd_tile_polarity OWN_TOP_SIGNOFF=build/signoff/abancay_dpd_polarity \
+	  OWN_RTL=$(POL_SRC)/rtl OWN_OUT=$(POL)
+
 # Run every check, then fail if any of them failed, so that one miss
-# leaves the others on record. The manifest is written again at the end, so
-# that it names the sign-off runs that read each view.
-signoff: handoff
-	status=0; \
-	$(MAKE) signoff-tile || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) handoff || status=1; \
+# leaves the others on record. Each sign-off run and each set of own checks
+# writes its exit status under build/status and starts as soon as what it
+# reads exists: the tile's sign-off and the release 1.1 ECO of the tile run
+# beside the top's flow, and the own checks of both releases beside each
+# other. A top's sign-off waits for its tile's, whose run its levels check
+# reads. The manifest is written again at the end, so that it names the
+# sign-off runs that read each view.
+STATUS := build/status
+SIGNOFF_JOBS ?= 3
+
+SIGNOFF_ITEMS := dpd_tile abancay_dpd dpd_tile_polarity abancay_dpd_polarity own-checks own-checks-polarity
+
+signoff:
+	@mkdir -p $(STATUS)
+	rm -f $(STATUS)/*
+	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix $(STATUS)/,$(SIGNOFF_ITEMS)) || true
+	status=0; $(MAKE) handoff || status=$$?; echo $$status > $(STATUS)/handoff
+	@status=0; \
+	for item in $(SIGNOFF_ITEMS) handoff; do \
+	  result=$$(cat $(STATUS)/$$item 2>/dev/null || echo "not run"); \
+	  echo "signoff: $$item: $$result"; \
+	  [ "$$result" = 0 ] || status=1; \
+	done; \
 	echo "signoff: exit $$status"; exit $$status
+
+$(STATUS)/dpd_tile: $(TILE)/synth.v $(TILE)/final.odb $(TILE)/final.gds
+	@mkdir -p $(@D)
+	status=0; $(SIGNOFF) run signoff/dpd_tile.toml || status=$$?; echo $$status > $@
+
+$(STATUS)/abancay_dpd: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TILE_HANDOFF) | $(STATUS)/dpd_tile
+	status=0; $(SIGNOFF) run signoff/abancay_dpd.toml || status=$$?; echo $$status > $@
+
+$(STATUS)/dpd_tile_polarity: polarity-tile
+	@mkdir -p $(@D)
+	status=0; $(SIGNOFF) run signoff/dpd_tile_polarity.toml || status=$$?; echo $$status > $@
+
+$(STATUS)/abancay_dpd_polarity: polarity-top | $(STATUS)/dpd_tile_polarity
+	status=0; $(SIGNOFF) run signoff/abancay_dpd_polarity.toml || status=$$?; echo $$status > $@
+
+$(STATUS)/own-checks: | $(STATUS)/dpd_tile $(STATUS)/abancay_dpd
+	status=0; $(MAKE) own-checks || status=$$?; echo $$status > $@
+
+$(STATUS)/own-checks-polarity: | $(STATUS)/dpd_tile_polarity $(STATUS)/abancay_dpd_polarity
+	status=0; $(MAKE) own-checks-polarity || status=$$?; echo $$status > $@
+
+# The own checks read the levels named by these, release 1.0 unless set.
+OWN_TILE ?= $(TILE)
+OWN_TOP ?= $(TOP_BUILD)
+OWN_TILE_LEF ?= $(TOP_TILE_LEF)
+OWN_TILE_CHAINS ?= $(OWN_TILE)/reports/scan_chains.txt
+OWN_TOP_CHAINS ?= $(OWN_TOP)/reports/scan_chains.txt
+OWN_TILE_SIGNOFF ?= build/signoff/dpd_tile
+OWN_TOP_SIGNOFF ?= build/signoff/abancay_dpd
+OWN_RTL ?= rtl
+OWN_OUT ?= build
 
 own-checks:
 	status=0; \
@@ -95,28 +167,27 @@ own-checks:
 
 # floorplan and scan targets on the routed levels
 .PHONY: check-final
-check-final: $(TILE)/final.odb $(TOP_BUILD)/final.odb
-	$(CHECK_FLOORPLAN) --level tile --odb $(TILE)/final.odb --top-layer $(TILE_TOP_LAYER) --supply-layer $(TILE_SUPPLY_LAYER)
-	$(CHECK_FLOORPLAN) --level top --odb $(TOP_BUILD)/final.odb --top-layer $(TOP_TOP_LAYER) --supply-layer $(TOP_SUPPLY_LAYER)
+check-final: $(OWN_TILE)/final.odb $(OWN_TOP)/final.odb
+	$(CHECK_FLOORPLAN) --level tile --odb $(OWN_TILE)/final.odb --top-layer $(TILE_TOP_LAYER) --supply-layer $(TILE_SUPPLY_LAYER)
+	$(CHECK_FLOORPLAN) --level top --odb $(OWN_TOP)/final.odb --top-layer $(TOP_TOP_LAYER) --supply-layer $(TOP_SUPPLY_LAYER)
 
 # tile-to-tile pin alignment and routed lengths, and a length limit that must fail
-CHECK_ALIGNMENT = $(OPENROAD) -python -no_init -no_splash scripts/check_alignment.py --tile-lef $(TOP_TILE_LEF)
+CHECK_ALIGNMENT = $(OPENROAD) -python -no_init -no_splash scripts/check_alignment.py --tile-lef $(OWN_TILE_LEF)
 
 .PHONY: check-alignment
-check-alignment: $(TOP_BUILD)/final.odb $(TOP_TILE_LEF)
-	$(CHECK_ALIGNMENT) --odb $(TOP_BUILD)/final.odb --report $(TOP_BUILD)/reports/alignment.toml
+check-alignment: $(OWN_TOP)/final.odb $(OWN_TILE_LEF)
+	@mkdir -p $(OWN_TOP)/reports
+	$(CHECK_ALIGNMENT) --odb $(OWN_TOP)/final.odb --report $(OWN_TOP)/reports/alignment.toml
 	@echo "check-alignment: a 4 um length limit must fail"
-	! $(CHECK_ALIGNMENT) --odb $(TOP_BUILD)/final.odb --max-length 4 --report $(TOP_BUILD)/reports/alignment_must_fail.toml
+	! $(CHECK_ALIGNMENT) --odb $(OWN_TOP)/final.odb --max-length 4 --report $(OWN_TOP)/reports/alignment_must_fail.toml
 
 # flat timing across the hierarchy from both levels' sign-off netlists and
 # parasitics, in both modes, and a 1 ps skew limit that must fail on the skew
-TILE_SIGNOFF := $(SIGNOFF_OUT)/dpd_tile
-TOP_SIGNOFF := $(SIGNOFF_OUT)/abancay_dpd
-FLAT_OUT := build/flat
+FLAT_OUT := $(OWN_OUT)/flat
 FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --threads $(NUM_THREADS) \
-  --top-netlist $(TOP_SIGNOFF)/layout/final.v --tile-netlist $(TILE_SIGNOFF)/layout/final.v \
-  --spef ss $(TOP_SIGNOFF)/parasitics/SS.spef $(TILE_SIGNOFF)/parasitics/SS.spef \
-  --spef ff $(TOP_SIGNOFF)/parasitics/FF.spef $(TILE_SIGNOFF)/parasitics/FF.spef
+  --top-netlist $(OWN_TOP_SIGNOFF)/layout/final.v --tile-netlist $(OWN_TILE_SIGNOFF)/layout/final.v \
+  --spef ss $(OWN_TOP_SIGNOFF)/parasitics/SS.spef $(OWN_TILE_SIGNOFF)/parasitics/SS.spef \
+  --spef ff $(OWN_TOP_SIGNOFF)/parasitics/FF.spef $(OWN_TILE_SIGNOFF)/parasitics/FF.spef
 
 .PHONY: flat-timing
 flat-timing: | $(LIB_SS) $(LIB_FF)
@@ -128,33 +199,33 @@ flat-timing: | $(LIB_SS) $(LIB_FF)
 # scan shift through every chain of both levels, and a tile with one scan
 # input cut that must fail
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py
-SCAN_OUT := build/scan_shift
+SCAN_OUT := $(OWN_OUT)/scan_shift
 SCAN_SRAM_MODELS := $(PLATFORM_DIR)/verilog/fakeram_256x64.v $(PLATFORM_DIR)/verilog/fakeram7_256x32.v \
                     sim/fakeram7_64x28.sv
 
 .PHONY: scan-shift
-scan-shift: $(TILE)/final.v $(TOP_BUILD)/final.v
-	$(SCAN_SHIFT) --top dpd_tile --netlist $(TILE)/final.v \
-	  --chains dpd_tile=$(TILE)/reports/scan_chains.txt --out $(SCAN_OUT)/dpd_tile
-	$(SCAN_SHIFT) --top abancay_dpd --netlist $(TOP_BUILD)/final.v --netlist $(TILE)/final.v \
-	  --chains dpd_tile=$(TILE)/reports/scan_chains.txt --chains abancay_dpd=$(TOP_BUILD)/reports/scan_chains.txt \
+scan-shift: $(OWN_TILE)/final.v $(OWN_TOP)/final.v
+	$(SCAN_SHIFT) --top dpd_tile --netlist $(OWN_TILE)/final.v \
+	  --chains dpd_tile=$(OWN_TILE_CHAINS) --out $(SCAN_OUT)/dpd_tile
+	$(SCAN_SHIFT) --top abancay_dpd --netlist $(OWN_TOP)/final.v --netlist $(OWN_TILE)/final.v \
+	  --chains dpd_tile=$(OWN_TILE_CHAINS) --chains abancay_dpd=$(OWN_TOP_CHAINS) \
 	  $(addprefix --model ,$(SCAN_SRAM_MODELS)) --out $(SCAN_OUT)/abancay_dpd
 	@echo "scan-shift: a tile with one scan input cut must fail"
 	mkdir -p $(SCAN_OUT)
-	sed -E '0,/\.SI\([^)s][^)]*\)/s//.SI()/' $(TILE)/final.v > $(SCAN_OUT)/dpd_tile_cut.v
-	! cmp -s $(TILE)/final.v $(SCAN_OUT)/dpd_tile_cut.v
+	sed -E '0,/\.SI\([^)s][^)]*\)/s//.SI()/' $(OWN_TILE)/final.v > $(SCAN_OUT)/dpd_tile_cut.v
+	! cmp -s $(OWN_TILE)/final.v $(SCAN_OUT)/dpd_tile_cut.v
 	! $(SCAN_SHIFT) --top dpd_tile --netlist $(SCAN_OUT)/dpd_tile_cut.v \
-	  --chains dpd_tile=$(TILE)/reports/scan_chains.txt --out $(SCAN_OUT)/dpd_tile_cut
+	  --chains dpd_tile=$(OWN_TILE_CHAINS) --out $(SCAN_OUT)/dpd_tile_cut
 
 # four-state reset simulation, and an RTL copy without the reset in the
 # active bank's clock gate enable that must fail
-XCHECK_OUT := build/reset_xcheck
+XCHECK_OUT := $(OWN_OUT)/reset_xcheck
 
 .PHONY: reset-xcheck
 reset-xcheck:
-	XCHECK_OUT=$(XCHECK_OUT) scripts/reset_xcheck.sh
+	XCHECK_RTL=$(OWN_RTL) XCHECK_OUT=$(XCHECK_OUT) scripts/reset_xcheck.sh
 	@echo "reset-xcheck: the RTL without reset in the active bank's gate enable must fail"
-	rm -rf $(XCHECK_OUT)/rtl_cut && mkdir -p $(XCHECK_OUT)/rtl_cut && cp rtl/*.sv $(XCHECK_OUT)/rtl_cut/
+	rm -rf $(XCHECK_OUT)/rtl_cut && mkdir -p $(XCHECK_OUT)/rtl_cut && cp $(OWN_RTL)/*.sv $(XCHECK_OUT)/rtl_cut/
 	sed -i 's/assign active_enable = rst | commit;/assign active_enable = commit;/' $(XCHECK_OUT)/rtl_cut/dpd_coef_bank.sv
 	grep -q 'assign active_enable = commit;' $(XCHECK_OUT)/rtl_cut/dpd_coef_bank.sv
 	! XCHECK_RTL=$(XCHECK_OUT)/rtl_cut XCHECK_OUT=$(XCHECK_OUT)/cut scripts/reset_xcheck.sh

@@ -157,3 +157,62 @@ author's own self-check, which is not part of the committed bench. Results are k
        than 4 ``reg_clk`` cycles.
      - ``reset_sweep``, a core reset starting at 24 offsets across a register
        transfer.
+
+Release 1.1: DAC polarity inversion
+-----------------------------------
+
+The plan of the polarity inversion, a functional ECO on the release 1.0
+layout, was reviewed by reading it against the requirements, the interface
+specification and the RTL as built. Four faults were found and fixed in the
+plan before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - The active polarity bit loads with the coefficient bank at edge 10,
+       three edges before the output registers. Fed straight to the
+       complementing gates, it complemented the two words before the marked
+       word in every tile.
+     - critical
+     - The bit travels with the word through the lane's two compute stages,
+       registered beside their valid bits, so the marked word is the first one
+       switched.
+     - ``workload``: a commit that makes the polarity active under load, with
+       the two words before the marked one, the marked word and the next one
+       checked in all eight tiles.
+   * - ECO-2
+     - The synchronous reset to 128 is logic in the output register's input
+       cone. With the complement after it and the bit still 1 on the first
+       reset edge, the register loaded 127.
+     - major
+     - The output register loads its old input XOR (bit and not reset), so every
+       code is 128 in reset whatever the bit held.
+     - ``core_reset``: core resets while the polarity is 1, every code checked
+       into and out of reset. The four-state reset simulation on the patched
+       RTL.
+   * - ECO-3
+     - Made entry 86 of the coefficient set, the bit was adapted by the LMS
+       engine like a table entry (its pattern index wraps to 0), rewritten in
+       each block, and PARAM changed.
+     - major
+     - The bit is the register POLARITY (0x07F), outside the set. It is sent at
+       chain entry 127, ``COEF_ENTRIES`` and PARAM stay at 86, and the engine
+       never reads or writes it. A POLARITY write that meets a busy engine is
+       dropped and flagged like a COEF write.
+     - ``lms``: adaptation with the polarity active. ``lms_stop``: a POLARITY
+       write while the engine is busy. ``registers``: read-back and PARAM.
+   * - ECO-4
+     - The new sign-off configurations had no row in the run record, so their
+       ``record`` check failed on the first clean rebuild, and the top's
+       ``levels`` check failed with the tile's.
+     - major
+     - The changed levels are recorded from a first build, and the record is
+       committed before the clean rebuild that decides the release.
+     - The clean rebuild's sign-off of both changed configurations.
