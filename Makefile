@@ -109,6 +109,7 @@ own-checks-polarity: polarity-tile polarity-top
 # sign-off runs that read each view.
 STATUS := build/status
 SIGNOFF_JOBS ?= 3
+SIGNOFF_CORES ?= 5
 
 SIGNOFF_ITEMS := dpd_tile abancay_dpd dpd_tile_polarity abancay_dpd_polarity own-checks own-checks-polarity
 
@@ -127,17 +128,17 @@ signoff:
 
 $(STATUS)/dpd_tile: $(TILE)/synth.v $(TILE)/final.odb $(TILE)/final.gds
 	@mkdir -p $(@D)
-	status=0; $(SIGNOFF) run signoff/dpd_tile.toml || status=$$?; echo $$status > $@
+	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dpd_tile.toml || status=$$?; echo $$status > $@
 
 $(STATUS)/abancay_dpd: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TILE_HANDOFF) | $(STATUS)/dpd_tile
-	status=0; $(SIGNOFF) run signoff/abancay_dpd.toml || status=$$?; echo $$status > $@
+	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/abancay_dpd.toml || status=$$?; echo $$status > $@
 
 $(STATUS)/dpd_tile_polarity: polarity-tile
 	@mkdir -p $(@D)
-	status=0; $(SIGNOFF) run signoff/dpd_tile_polarity.toml || status=$$?; echo $$status > $@
+	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dpd_tile_polarity.toml || status=$$?; echo $$status > $@
 
 $(STATUS)/abancay_dpd_polarity: polarity-top | $(STATUS)/dpd_tile_polarity
-	status=0; $(SIGNOFF) run signoff/abancay_dpd_polarity.toml || status=$$?; echo $$status > $@
+	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/abancay_dpd_polarity.toml || status=$$?; echo $$status > $@
 
 $(STATUS)/own-checks: | $(STATUS)/dpd_tile $(STATUS)/abancay_dpd
 	status=0; $(MAKE) own-checks || status=$$?; echo $$status > $@

@@ -15,6 +15,22 @@ abancay_dpd,setup_slack_ns,0.023313
 abancay_dpd,synth_cells,11180
 abancay_dpd,timed_endpoints,14762
 abancay_dpd,wire_length_um,93834.6
+abancay_dpd_polarity,bench_cycles,10061
+abancay_dpd_polarity,bench_latency_cycles,13
+abancay_dpd_polarity,bench_symbols_per_cycle,48
+abancay_dpd_polarity,cell_area_um2,2096.6
+abancay_dpd_polarity,core_area_um2,69131.9
+abancay_dpd_polarity,die_area_um2,69151
+abancay_dpd_polarity,excepted_endpoints,260
+abancay_dpd_polarity,exceptions,18
+abancay_dpd_polarity,hold_slack_ns,0.007193
+abancay_dpd_polarity,max_delays_ns,0.903
+abancay_dpd_polarity,period_ns,0.903
+abancay_dpd_polarity,power_mw,132.829
+abancay_dpd_polarity,setup_slack_ns,0.024464
+abancay_dpd_polarity,synth_cells,11143
+abancay_dpd_polarity,timed_endpoints,14772
+abancay_dpd_polarity,wire_length_um,94279.4
 dpd_tile,bench_cycles,10061
 dpd_tile,bench_latency_cycles,13
 dpd_tile,bench_symbols_per_cycle,48
@@ -30,3 +46,18 @@ dpd_tile,setup_slack_ns,0.010938
 dpd_tile,synth_cells,26798
 dpd_tile,timed_endpoints,12376
 dpd_tile,wire_length_um,160440
+dpd_tile_polarity,bench_cycles,10061
+dpd_tile_polarity,bench_latency_cycles,13
+dpd_tile_polarity,bench_symbols_per_cycle,48
+dpd_tile_polarity,cell_area_um2,3795.03
+dpd_tile_polarity,core_area_um2,6639.62
+dpd_tile_polarity,die_area_um2,6670.64
+dpd_tile_polarity,excepted_endpoints,0
+dpd_tile_polarity,exceptions,2
+dpd_tile_polarity,hold_slack_ns,0.011646
+dpd_tile_polarity,period_ns,0.903
+dpd_tile_polarity,power_mw,13.2889
+dpd_tile_polarity,setup_slack_ns,0.007688
+dpd_tile_polarity,synth_cells,25873
+dpd_tile_polarity,timed_endpoints,12394
+dpd_tile_polarity,wire_length_um,160812
