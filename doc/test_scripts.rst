@@ -10,7 +10,11 @@ flat timing across the hierarchy with the clock insertion and skew, and the
 alignment and length of every tile-to-tile net. Each prints its progress, ends
 with a PASS or FAIL line and returns 1 on a miss and 2 when it cannot run.
 ``make own-checks`` runs all of them, with the floorplan check on the routed
-databases, and each make target also runs one bad input that must fail. The
+databases, and each make target also runs one bad input that must fail.
+``make own-checks-polarity`` runs the same targets on release 1.1: the ECO's
+routed levels under ``build/polarity``, their sign-off runs, their chain
+reports (which the ECO writes with the new lengths) and the patched RTL, with
+their outputs under ``build/polarity``. The
 equivalence proofs of the top's mutant survivors (``make mutant-proofs``, in
 CI) are described at the end, after the testbench.
 

@@ -64,8 +64,11 @@ handoff: $(HANDOFF_FILES)
 # reports. Name the runs as the run table does, for example
 # make integration-figures TILE_RUN=S5 TOP_RUN=S7 FLAT_RUN=F2
 INTEGRATION_FLAT ?= build/flat/flat_timing.toml
+INTEGRATION_TILE ?= dpd_tile
+INTEGRATION_TOP ?= abancay_dpd
 
 .PHONY: integration-figures
 integration-figures:
 	$(PYTHON) scripts/integration_tables.py --signoff $(HANDOFF_SIGNOFF) --tile-run "$(TILE_RUN)" --top-run "$(TOP_RUN)" \
+	  --tile-config $(INTEGRATION_TILE) --top-config $(INTEGRATION_TOP) \
 	  --flat $(INTEGRATION_FLAT) --flat-run "$(FLAT_RUN)" --out doc/integration_figures.rst

@@ -128,3 +128,9 @@ $(POL_TOP)/reports/eco_timing.txt: $(POL_TOP)/final.odb eco/polarity/report.tcl
 	cat $(POL_TOP)/reports/eco_before.txt $(POL_TOP)/reports/eco_after.txt > $@
 
 polarity-top: $(POL_TOP)/synth.v $(POL_TOP)/final.gds $(POL_TOP)/reports/eco_timing.txt
+
+# pictures of the added cells on each level, for the run records
+.PHONY: pictures-polarity
+pictures-polarity: $(POL_TILE)/final.def $(POL_TOP)/final.def
+	$(PYTHON_EXE) eco/polarity/picture.py $(TILE)/final.def $(POL_TILE)/final.def runs/images/tile_polarity.png 300
+	$(PYTHON_EXE) eco/polarity/picture.py $(TOP_BUILD)/final.def $(POL_TOP)/final.def runs/images/top_polarity.png 1200
