@@ -76,6 +76,7 @@ ci: model-test function function-polarity mutant-proofs ci-tile check-floorplan 
 
 # hand-off views of both levels
 include flow/handoff.mk
+include eco/polarity/handoff.mk
 
 
 # sign-off of both levels, tile first, since the top's levels check reads its run
@@ -117,7 +118,7 @@ signoff:
 	@mkdir -p $(STATUS)
 	rm -f $(STATUS)/*
 	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix $(STATUS)/,$(SIGNOFF_ITEMS)) || true
-	status=0; $(MAKE) handoff || status=$$?; echo $$status > $(STATUS)/handoff
+	status=0; $(MAKE) handoff handoff-polarity || status=$$?; echo $$status > $(STATUS)/handoff
 	@status=0; \
 	for item in $(SIGNOFF_ITEMS) handoff; do \
 	  result=$$(cat $(STATUS)/$$item 2>/dev/null || echo "not run"); \

@@ -17,6 +17,8 @@ parser.add_argument("--view", nargs=4, action="append", default=[], metavar=("NA
                     help="a view under --handoff, the build file it was copied from, the stage that wrote that file "
                          "and the database it was written from (- for none)")
 parser.add_argument("--signoff", help="folder of the sign-off runs, one NAME/report.json for each level")
+parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
+                    help="a level's sign-off run under another name than the level's")
 parser.add_argument("--pins", nargs="+", metavar=("LEVEL", "FILE"),
                     help="only check that these LEF, Liberty and netlist files of LEVEL have the same pins")
 args = parser.parse_args()
@@ -169,9 +171,10 @@ if failed:
     stop("the views of a level disagree on their pins, so no manifest is written")
 
 # sign-off runs: the hashes each one read, and its own netlist and parasitics
+run_names = dict(entry.split("=", 1) for entry in args.run)
 runs = {}
 for level in levels:
-    report = os.path.join(args.signoff, level, "report.json") if args.signoff else None
+    report = os.path.join(args.signoff, run_names.get(level, level), "report.json") if args.signoff else None
     if not report or not os.path.isfile(report):
         print(f"handoff_manifest: {level}: no sign-off report at {report}", flush=True)
         continue

@@ -134,3 +134,18 @@ polarity-top: $(POL_TOP)/synth.v $(POL_TOP)/final.gds $(POL_TOP)/reports/eco_tim
 pictures-polarity: $(POL_TILE)/final.def $(POL_TOP)/final.def
 	$(PYTHON_EXE) eco/polarity/picture.py $(TILE)/final.def $(POL_TILE)/final.def runs/images/tile_polarity.png 300
 	$(PYTHON_EXE) eco/polarity/picture.py $(TOP_BUILD)/final.def $(POL_TOP)/final.def runs/images/top_polarity.png 1200
+
+# Top parasitics and views of release 1.1, one session per corner
+POL_TOP_SPEF := $(POL_TOP)/final_ss.spef $(POL_TOP)/final_tt.spef $(POL_TOP)/final_ff.spef
+POL_TOP_VIEWS := $(POL_TOP)/views/abancay_dpd.lef $(POL_TOP)/views/abancay_dpd_ss.lib \
+                 $(POL_TOP)/views/abancay_dpd_tt.lib $(POL_TOP)/views/abancay_dpd_ff.lib
+
+$(POL_TOP_SPEF) &: $(POL_TOP)/final.odb $(POL_TILE_VIEWS) flow/top/spef.tcl flow/top/views.tcl
+	$(POL_TOP_ENV) SPEF_CORNER=ss $(TOP_OPENROAD) -log $(POL_TOP)/logs/spef_ss.log flow/top/spef.tcl
+	$(POL_TOP_ENV) SPEF_CORNER=tt $(TOP_OPENROAD) -log $(POL_TOP)/logs/spef_tt.log flow/top/spef.tcl
+	$(POL_TOP_ENV) SPEF_CORNER=ff $(TOP_OPENROAD) -log $(POL_TOP)/logs/spef_ff.log flow/top/spef.tcl
+
+$(POL_TOP_VIEWS) &: $(POL_TOP)/final.odb $(POL_TOP_SPEF) flow/top/abstract.tcl flow/common/view_limit.tcl $(TOP_FUNC_SDC)
+	$(POL_TOP_ENV) VIEW_CORNER=ss $(TOP_OPENROAD) -log $(POL_TOP)/logs/views_ss.log flow/top/abstract.tcl
+	$(POL_TOP_ENV) VIEW_CORNER=tt $(TOP_OPENROAD) -log $(POL_TOP)/logs/views_tt.log flow/top/abstract.tcl
+	$(POL_TOP_ENV) VIEW_CORNER=ff $(TOP_OPENROAD) -log $(POL_TOP)/logs/views_ff.log flow/top/abstract.tcl
