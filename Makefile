@@ -114,8 +114,10 @@ SIGNOFF_CORES ?= 5
 
 SIGNOFF_ITEMS := dpd_tile abancay_dpd dpd_tile_polarity abancay_dpd_polarity own-checks own-checks-polarity
 
+# The levels' folders are made first, because the parallel make can reach a
+# rule that writes into one (the GDS layer table) before the flow has made it.
 signoff:
-	@mkdir -p $(STATUS)
+	@mkdir -p $(STATUS) $(TILE) $(TOP_BUILD) $(POL_TILE) $(POL_TOP)
 	rm -f $(STATUS)/*
 	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix $(STATUS)/,$(SIGNOFF_ITEMS)) || true
 	status=0; $(MAKE) handoff handoff-polarity || status=$$?; echo $$status > $(STATUS)/handoff

@@ -69,6 +69,7 @@ $(POL_TILE)/final.odb $(POL_TILE)/final.def $(POL_TILE)/final.v $(POL_TILE)/repo
 	ECO_OUT=$(POL_TILE) $(TILE_ODB) -log $(POL_TILE)/logs/final.log eco/polarity/final.tcl
 
 $(POL_TILE)/klayout.lyt: $(FLOW_LEF)
+	@mkdir -p $(@D)
 	$(call klayout_tech,$@,$(FLOW_LEF))
 
 $(POL_TILE)/final.gds: $(POL_TILE)/final.def $(POL_TILE)/klayout.lyt
@@ -112,6 +113,7 @@ $(POL_TOP)/final.odb $(POL_TOP)/final.def $(POL_TOP)/final.v $(POL_TOP)/reports/
 	ECO_OUT=$(POL_TOP) $(TOP_OPENROAD) -log $(POL_TOP)/logs/final.log eco/polarity/final.tcl
 
 $(POL_TOP)/klayout.lyt: $(FLOW_LEF) $(TOP_SRAM_LEF) $(POL_TILE)/views/dpd_tile.lef
+	@mkdir -p $(@D)
 	$(call klayout_tech,$@,$(FLOW_LEF) $(TOP_SRAM_LEF) $(abspath $(POL_TILE)/views/dpd_tile.lef))
 
 $(POL_TOP)/final.gds: $(POL_TOP)/final.def $(POL_TOP)/klayout.lyt $(POL_TILE)/final.gds
