@@ -207,7 +207,9 @@ plan before work began.
        never reads or writes it. A POLARITY write that meets a busy engine is
        dropped and flagged like a COEF write.
      - ``lms``: adaptation with the polarity active. ``lms_stop``: a POLARITY
-       write while the engine is busy. ``registers``: read-back and PARAM.
+       write while the engine is busy. ``registers``: read-back, PARAM, and
+       writes to 0x156 to 0x17F (entries 86 to 127) with a commit, which change
+       nothing.
    * - ECO-4
      - The new sign-off configurations had no row in the run record, so their
        ``record`` check failed on the first clean rebuild, and the top's

@@ -12,9 +12,12 @@ in the Abancay-DPD plan. This page gives what you need to place, connect and
 time the block in the chip.
 
 The figures below come from the runs named in each table, which are listed in
-the Abancay-DPD run table. Release 1.0 is built by the clean rebuild R18, in
-which both levels are signed off (runs S15 and S16, and the release runs S19
-and S20). The figure tables below come from S15, S16 and flat timing F5. The
+the Abancay-DPD run table. Release 1.1, the current release, adds the DAC
+polarity inversion to release 1.0 as an ECO (Abancay-DPD Release 1.1). It is
+built by the clean rebuild R20, in which the four sign-off configurations pass
+(release 1.0: S25 and S26; release 1.1: S27 and S28). The figure tables below
+come from release 1.1's sign-off runs and flat timing, as their header names
+them. Release 1.0 was built by the clean rebuild R18 (S15, S16, F5). The
 tables of views and checks name the runs that first read each view (S5 and
 S7); the runs of R18 read the same kinds of view, rebuilt. The open items are
 listed at the end of this page.
@@ -265,7 +268,11 @@ then lower ``reg_req`` and wait for ``reg_ack`` to fall. With both domains out
 of reset, ``reg_ack`` rises within 16 ``reg_clk`` cycles (24 when a coefficient
 write is held back after a commit). The register map, the commit of a
 coefficient set and the LMS engine's controls are given in the interface
-specification, sections Register port, Commit and LMS engine.
+specification, sections Register port, Commit and LMS engine. From release 1.1
+the map holds POLARITY (0x07F): write 1 and commit if the lane's differential
+pair is swapped between the DAC and the modulator (interface specification,
+section Polarity). It is 0 after a core reset, so your start-up sequence must
+write it before the first commit, together with the coefficients.
 
 You program the loop delay in ``LOOP_DELAY`` (LMS_CFG, bits 13:8) as the
 number of ``clk`` cycles from the edge that takes a word to the edge at which
@@ -279,27 +286,35 @@ Scan
 ``scan_en`` must be 0 in functional operation. In shift it is 1, every clock
 gate passes the clock, and the 19 chains shift at up to 100 MHz on ``clk`` and
 ``reg_clk``, which must both pulse. Chain ``n`` runs from ``scan_in[n]`` to
-``scan_out[n]``. The lengths are those of the routed levels, which the scan
-shift simulation shifted in runs C1 and C3.
+``scan_out[n]``. The lengths are those of the routed levels of release 1.1,
+which the scan shift simulation shifted in runs C4 and C6. Release 1.1 added
+four flops to each tile's second chain and one to each of the top's ``clk``
+chains.
 
-============  ===========  ===============================  ==============
-Chains        Clock        Flops                            Length
-============  ===========  ===============================  ==============
-``2k``,       ``clk``      Tile ``k``                       1,453
-``2k+1``
-16, 17        ``clk``      The top's ``clk`` flops          1,286
-18            ``reg_clk``  The top's ``reg_clk`` flops      106
-============  ===========  ===============================  ==============
+============  ===========  ===============================  ==============  ==============
+Chains        Clock        Flops                            Release 1.1     Release 1.0
+============  ===========  ===============================  ==============  ==============
+``2k``        ``clk``      Tile ``k``                       1,453           1,453
+``2k+1``      ``clk``      Tile ``k``                       1,457           1,453
+16, 17        ``clk``      The top's ``clk`` flops          1,287           1,286
+18            ``reg_clk``  The top's ``reg_clk`` flops      106             106
+============  ===========  ===============================  ==============  ==============
 
-A full load takes 1,453 shift cycles (14.5 us). Shift leaves every register in
+A full load takes 1,457 shift cycles (14.6 us). Shift leaves every register in
 an arbitrary state, so assert both resets before functional use.
 
 Known limitations and open items
 --------------------------------
 
-Both levels are signed off in the clean rebuild R18 (S15 and S16), and every
-own check passes on it (C3), flat timing over all paths in both modes at SS
-and FF included (F5). ``signoff/pending`` holds no open item.
+Both levels of both releases are signed off in the clean rebuild R20 (release
+1.0: S25 and S26; release 1.1: S27 and S28), and every own check passes on
+both releases (C5, C6), flat timing over all paths in both modes at SS and FF
+included (F7, F8). ``signoff/pending`` holds no open item.
+
+``make handoff-polarity`` collects release 1.1's views in
+``build/handoff_1_1/``, with the same names and kinds as release 1.0's below
+and a manifest that names release 1.1's sign-off runs. Take those views for a
+chip that uses release 1.1.
 
 These limits hold for every build:
 

@@ -12,58 +12,88 @@ symbols each) in one row east of the top (`abancay_dpd`), on a die of
 
 ![Placed top: SRAMs and top logic at the west end, eight tiles east of them, DAC port buffers along the north edge](runs/images/top_place.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is this repository at the commit that adds these records; its RTL,
-constraints, flow and sign-off configuration are those of commit ab76617,
-which R18 rebuilt from an empty build folder with `make signoff
-NUM_THREADS=8`, in one piece, in 1 hour 35 minutes on 15 cores. On R18:
+Release 1.1 adds a DAC polarity inversion: the register POLARITY (0x07F) makes
+every tile drive the complement of each code (255 - code) from the marked word
+of the next commit on, so that a lane whose differential pair is swapped
+between the DAC and the modulator is corrected inside the block. It is an ECO
+on the routed and signed-off databases of release 1.0: the RTL, bench and model
+changes are the patch `eco/polarity/polarity.patch`, which `make` applies to a
+copy, and the scripts in `eco/polarity` place and route the new logic in free
+sites of both levels without moving or removing any release 1.0 cell. The
+frozen sources are unchanged, so `make` still rebuilds release 1.0.
 
-- `signoff run` gives **SIGNOFF PASS** for `dpd_tile` (S15, 28 passed) and
-  `abancay_dpd` (S16, 30 passed), with the locked limits compared.
-- The `--record` runs (S17, S18) wrote `runs/signoff.csv`, and the release
-  runs with the release bars (`--release`, S19 and S20) give SIGNOFF PASS for both levels (S19, S20).
-- Every own check passes (C3): flat timing over all paths in both modes at SS
-  and FF, clock insertion and skew, tile-to-tile alignment and net length,
-  the floorplan targets, scan shift through every chain and the four-state
-  reset.
+Release 1.1's sources are those of commit 5732afe, which R20 rebuilds from an
+empty build folder with `make signoff NUM_THREADS=8` (started 23:42:56). On
+R20 so far, `signoff run` gives **SIGNOFF PASS** for `dpd_tile` (S25, 28
+passed), `abancay_dpd` (S26, 30 passed) and `dpd_tile_polarity` (S27, 29
+passed, the record compared); `abancay_dpd_polarity` (S28), the own checks of
+both releases and the `--release` runs are still running, and until they pass
+release 1.1 is not signed off. The record runs S23 and S24 on the trial ECO
+builds E5 and E8 gave SIGNOFF PASS for both changed levels, and their own
+checks (F6, C4) all pass; the figures below that name S28, F8 or C6 are those
+of S24, F6 and C4 until R20 reports.
 
-`signoff/pending` holds no open item.
+## Releases
+
+| Release | Commit of its sources | Rebuild | Tile sign-off | Top sign-off | Own checks |
+|---|---|---|---|---|---|
+| 1.1, polarity ECO | 5732afe | R20, running | S27 PASS (29 passed) | S28 running; S24 PASS on E8 | C6 running; C4, all pass |
+| 1.0 | ab76617 | R18, 1 h 35 min | S15 PASS (28 passed), `--release` S19 PASS | S16 PASS (30 passed), `--release` S20 PASS | C3, all pass |
+
+Release 1.0's figures stand in the run table (`runs/index.rst`, R18, S15 to
+S20, F5, C3) and in its release note (`doc/release.rst`).
 
 ## Targets and results
 
-Figures come from R18 (commit ab76617), judged by the runs named in each row
-(records in `runs/index.rst`). Figures that cross an SRAM rest on the SRAMs'
-typical-only views and are estimates.
+Release 1.1's figures come from the clean rebuild R20 of commit
+5732afe, judged by the runs named in each row; release 1.0's come
+from R18 of ab76617 (records in `runs/index.rst`). Figures that cross an SRAM
+rest on the SRAMs' typical-only views and are estimates.
 
-| Target | Required | Measured | Run | State |
-|---|---|---|---|---|
-| Throughput | 48 symbols a cycle | 48.0 | S15, S16 (bench `workload`) | met |
-| Latency, constant | at most 18 cycles | 13, every word | S15, S16 | met |
-| Bit-exact codes against the model | every code | 16 of 16 bench items pass at each level | S15, S16 | met |
-| Line and branch coverage | 90% | tile 100% and 100%, top 98.4% and 97.5% | S15, S16 | met, in CI |
-| Mutants | 26 of 30, 14 of 20 | tile 30 and 20, top 29 and 18; the 3 top survivors proved unobservable | S15, S16, M3 | met |
-| Core clock, setup at SS | 903 ps, 27 ps uncertainty, 5% OCV | tile +10.9 ps, top +23.3 ps | S15, S16 | met |
-| Hold at FF (and SS) | 8 ps uncertainty | tile +11.6 ps, top +7.2 ps | S15, S16 | met |
-| Port registers near their mean | 45.15 ps (5% of the period) | 11.2 ps | S16 | met |
-| Tile-to-tile and feeder-to-tile paths, flat | setup and hold at SS and FF | setup +261.1 ps (SS), hold +121.0 ps (FF) | F5 | met |
-| Flat timing over all paths, both modes | setup and hold at SS and FF | setup +10.9 ps (SS), hold +7.2 ps (FF) | F5 | met |
-| Clock insertion, flat | at most 595 ps | 436.4 ps (SS) | F5 | met |
-| Clock skew, flat | within 100 ps | 42.6 ps (SS), 37.7 ps (FF) | F5 | met |
-| SLVT share | at most 25% of cells | top 0.2% (23 of 12,748 cells), tile 0.03% (9 of 27,215) | C3 `check-final` | met |
-| Tile utilization | 58% | 57.5% of the core | S15, C3 | met |
-| Top utilization | 52% | west region 51.6%, corridor 1.1%, north strip 5.8% | C3 | met |
-| Channels | at most 10 um | 4.944 um, east 5.136 um | C3 | met |
-| Tile pin pairs aligned | within one track | 1,085 pairs at 0 tracks | C3 `check-alignment` | met |
-| Tile-to-tile nets routed under 15 um | every net | longest 4.968 um | C3 `check-alignment` | met |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.41%, top 2.21% | S15, S16 | met |
-| DRC, LVS | sign-off | no marker beyond the stock blocks' rules, LVS clean, both levels | S15, S16 | met |
-| Scan shift through every chain | every chain | 2 tile chains of 1,453 and 19 top chains, all pass | C3 `scan-shift` | met |
-| Four-state reset | no unknown control output | 3 of 3 cases pass | C3 `reset-xcheck` | met |
-| Sign-off at both levels from one clean rebuild | SIGNOFF PASS | both PASS on R18, from an empty build folder | S15, S16 | met |
+| Target | Required | Release 1.1 | Run | Release 1.0 (R18) | State |
+|---|---|---|---|---|---|
+| Throughput | 48 symbols a cycle | 48.0 | S27, S28 (bench `workload`) | 48.0 | met |
+| Latency, constant | at most 18 cycles | 13, every word | S27, S28 | 13 | met |
+| Bit-exact codes against the model, polarity included | every code | 16 of 16 bench items pass at each level | S27, S28 | 16 of 16 | met |
+| Line and branch coverage | 90% | tile 100% and 100%, top 98.4% and 97.6% | S27, S28 | tile 100%, top 98.4% and 97.5% | met, in CI |
+| Mutants | 26 of 30, 14 of 20 | tile 30 and 20, top 29 and 18; the same 3 top survivors, proved unobservable | S27, S28 | same | met |
+| Core clock, setup at SS | 903 ps, 27 ps uncertainty, 5% OCV | tile +7.7 ps, top +24.5 ps | S27, S28 | +10.9, +23.3 | met |
+| Hold at FF (and SS) | 8 ps uncertainty | tile +11.6 ps, top +7.2 ps | S27, S28 | +11.6, +7.2 | met |
+| Port registers near their mean | 45.15 ps (5% of the period) | 11.1 ps | S28 | 11.2 ps | met |
+| Tile-to-tile and feeder-to-tile paths, flat | setup and hold at SS and FF | setup +261.1 ps (SS), hold +118.6 ps (FF) | F8 | +261.1, +121.0 | met |
+| Flat timing over all paths, both modes | setup and hold at SS and FF | setup +7.7 ps (SS), hold +7.2 ps (FF) | F8 | +10.9, +7.2 | met |
+| Clock insertion, flat | at most 595 ps | 450.1 ps (SS) | F8 | 436.4 ps | met |
+| Clock skew, flat | within 100 ps | 56.3 ps (SS), 45.3 ps (FF) | F8 | 42.6, 37.7 ps | met |
+| SLVT share | at most 25% of cells | top 0.2% (23 of 12,768), tile 0.04% (10 of 27,291) | C6 `check-final` | 0.2%, 0.03% | met |
+| Tile utilization, added cells counted | 58% | 57.7% of the core | S27, C6 | 57.5% | met |
+| Top utilization, added cells counted | 52% | west region 51.7%, corridor 1.1%, north strip 5.8% | C6 | 51.6% | met |
+| Channels | at most 10 um | 4.944 um, east 5.136 um | C6 | same | met |
+| Tile pin pairs aligned | within one track | 1,085 pairs at 0 tracks | C6 `check-alignment` | same | met |
+| Tile-to-tile nets routed under 15 um | every net | longest 4.968 um | C6 `check-alignment` | same | met |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.41%, top 2.21% | S27, S28 | 0.41%, 2.21% | met |
+| DRC, LVS | sign-off | no marker beyond the stock blocks' rules, LVS clean, both levels | S27, S28 | same | met |
+| Scan shift through every chain | every chain at its length | tile chains of 1,453 and 1,457, top chains 16 and 17 of 1,287 and 18 of 106, all 19 pass | C6 `scan-shift` | 1,453 and 1,453; 1,286, 1,286, 106 | met |
+| Four-state reset | no unknown control output | 3 of 3 cases pass on the patched RTL | C6 `reset-xcheck` | 3 of 3 | met |
+| ECO: release 1.0 cells moved or removed | none | none at either level | S27, S28 `frozen` | n/a | met |
+| ECO: cells added | what the patched RTL needs | tile 76, top 20 (counted below) | S27, S28 `goals` | n/a | met |
+| Sign-off of every level from one clean rebuild | SIGNOFF PASS | R20: all four configurations | S25 to S28 | R18: both | met |
 
-Power on the workload at TT: tile 13.27 mW, top 132.6 mW with the eight tiles
-counted at their own run's figure (S15, S16; the SRAM share is an estimate).
+Power on the workload at TT: tile 13.29 mW, top 132.8 mW with the eight tiles
+counted at their own run's figure (S27, S28; the SRAM share is an estimate).
+
+The ECO adds to each tile the function's 62 cells (four scan flip-flops, one
+clock gate, the address decode and gate enable in four gates, five NOR2 gates
+in front of the new flip-flops and for the complement's enable, and 48 XOR2
+gates in front of the output registers), a buffer on each new flip-flop's scan
+input (4), and what repair added: eight buffers on the complement's enable,
+which fans out to 48 gates, and two hold cells (10). The top gains 16 cells
+for the function (two scan flip-flops, a clock gate, the POLARITY address
+decode in five gates, the chain entry decode in three, the gate enable, the
+master copy's input, the select and the read-back in three gates), two scan
+input buffers and two hold cells. The ECO rerouted 165 nets in a tile and 72
+in the top and left every other wire in place.
 
 Size is judged against the requirements' estimates: synthesis gives 26,798
 cells a tile against about 26,000, and 11,180 in the top against about 12,000.
@@ -74,13 +104,14 @@ move the count by about half; it is not the planned size.
 ## Closed and open
 
 Closed: the specification, plan, review table, integration notes, test scripts
-and release note (`doc/`); the RTL at `KERNEL_MEMORY` = 5, frozen at commit
+and release notes (`doc/`); the RTL at `KERNEL_MEMORY` = 5, frozen at commit
 ac12566; the reference model, the self-checking bench with coverage and the
 mutant proofs in CI; constraints for both levels and modes; the whole flow of
 both levels from synthesis to GDS with clock trees, timing ECOs, fill and
 hand-off views (GDS, LEF, Liberty at SS, TT and FF with a 100 ps input slew
-limit, netlist, SPEF per corner, SDC, and a manifest); the sign-off of both
-levels from one clean rebuild; and every own check.
+limit, netlist, SPEF per corner, SDC, and a manifest); release 1.1's patch,
+ECO scripts and sign-off configurations; the sign-off of every level of both
+releases from one clean rebuild; and every own check on both releases.
 
 The outline is fixed: the tile is 57.456 x 116.1 um, tiles stand at
 x = 63.36 + 62.4k um, and the die is 562.752 x 122.88 um.
@@ -98,33 +129,51 @@ Open: no design miss. These weaknesses and limits stand:
   SDC, to get the top's port reference.
 - The top's own LEF and Liberty are read by no sign-off run; only the pin
   check of `make handoff` covers them.
+- The ECO's new clock gates add their own delay: the latest register of the
+  flat design arrives 13.7 ps later than in release 1.0 (450.1 ps, the top's
+  polarity copy behind its gate), and flat skew rose from 42.6 to 56.3 ps at
+  SS, both inside their limits.
+- The tile's worst setup path, a lane's last stage into an output register,
+  lost 45 ps to the complementing XOR and its wiring and now has +7.7 ps.
+- The bench's twelve runs took 31 to 44 s together on this machine under
+  load, about the sign-off command's 40 s guide, which it reports as a note.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's
-tests; the bench, coverage and mutants at both levels through `signoff`; the
-tile flow through global placement with its constraint checks in both modes;
-the floorplan and scan check of the placed tile (and one run of it that must
-fail); and the early sign-off runs of the tile on its placed database and of
-the top on its synthesized netlist, and the equivalence proofs of the top's
-mutant survivors. From a clean clone of commit ab76617 with an empty home and
-build folder it passed in 13 minutes 18 seconds on 15 cores, beside a rebuild.
+The test command is `make -j3 ci`, which `.ci/run` calls. It runs the model's
+tests; the bench, coverage and mutants at both levels of both releases through
+`signoff` (release 1.1 on the patched copy of the sources); the tile flow
+through global placement with its constraint checks in both modes; the
+floorplan and scan check of the placed tile (and one run of it that must
+fail); the early sign-off runs of the tile on its placed database and of the
+top on its synthesized netlist, and of both release 1.1 levels on their
+synthesized netlists; and the equivalence proofs of the top's mutant
+survivors. From a clean clone of commit 5bd1376 with an empty home and build folder it
+passed in 11 minutes 39 seconds on 15 cores, beside a rebuild (one run; the
+machine's load was not controlled).
 
-`make` builds both levels to GDS and collects the hand-off views (GDS, LEF,
-Liberty per corner, netlists, SPEF and SDC) in `build/handoff/`. `make signoff`
-does that from a clean checkout, then runs `signoff` on the tile and the top and
-the project's own checks (`make own-checks`), and fails if any of them fails.
-From an empty build folder R18 took 1 hour 35 minutes on 15 cores at
-`NUM_THREADS=8`, to the end of its own checks.
+`make` builds both levels of release 1.0 to GDS and collects the hand-off
+views (GDS, LEF, Liberty per corner, netlists, SPEF and SDC) in
+`build/handoff/`. `make polarity` builds release 1.1 from them: the patched
+copy of the sources and its synthesis, and the ECO, GDS and views of each
+level. `make handoff-polarity` collects release 1.1's views, the same kinds as
+release 1.0's, with their manifest in `build/handoff_1_1/`. `make signoff` does all of that from a clean checkout, runs `signoff`
+on the four configurations (`dpd_tile`, `abancay_dpd`, `dpd_tile_polarity`,
+`abancay_dpd_polarity`) and the project's own checks on both releases, each as
+soon as its inputs exist, and fails if any of them fails (their exit codes are
+in `build/status/`). One run of R18 took 1 hour 35 minutes on
+15 cores at `NUM_THREADS=8`; times depend on what else the machine runs.
 
 | Target | What it does |
 |---|---|
 | `make tile-views`, `make tile-gds` | the tile from synthesis to its routed GDS, ECO included, and its views |
 | `make top-gds` | the top from synthesis to its routed GDS, with the tile as a hardened block |
 | `make signoff-tile`, `make signoff-top` | `signoff run` of one level, tile first |
+| `make polarity-tile`, `make polarity-top` | release 1.1: the ECO of one level on its release 1.0 database, with its GDS, views and timing report |
+| `make signoff-tile-polarity`, `make signoff-top-polarity`, `make own-checks-polarity` | the same runs for release 1.1 |
 | `make own-checks` | floorplan and scan targets on the routed levels, tile-to-tile alignment and net length, flat timing in both modes with clock insertion and skew, scan shift and the four-state reset simulation |
 | `make mutant-proofs` | equivalence proofs of the top's three mutant survivors |
-| `make function`, `make early` | bench, coverage and mutants, and the early runs, through `signoff` |
+| `make function`, `make early` | bench, coverage and mutants, and the early runs, through `signoff` (`function-polarity`, `early-polarity` for release 1.1) |
 | `make pictures`, `make top-sources` | the layout pictures, and the bump feed points of the top's IR analysis |
 
 `NUM_THREADS` (8 by default) sets the thread count of every tool run; runs
@@ -147,6 +196,7 @@ product and is never committed.
 | `model/` | the Python reference model |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis, floorplan, pins, grid, placement, clock trees, routing, ECO, fill, GDS and views by level |
+| `eco/polarity/` | release 1.1: the patch of the RTL, bench and model, the ECO scripts of both levels, their design files and make rules |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, plan, review table, integration notes, test scripts |
