@@ -90,28 +90,30 @@ a manifest of their sizes, SHA-256 and the sign-off runs that read them.
 Results of the rebuild
 ----------------------
 
-The rebuild R20 of commit 5732afe is running as this note is written. Its
-sign-off of release 1.0 (S25, S26) and of release 1.1's tile (S27) gave
-SIGNOFF PASS. The record runs on the trial ECO builds gave:
-
 ==========================================  ==================  =====================================
-Figure                                      Required            Release 1.1 (S23, S24, F6, C4)
+Figure                                      Required            Rebuild
 ==========================================  ==================  =====================================
-Tile sign-off                               SIGNOFF PASS        SIGNOFF PASS, S23 (28 passed)
-Top sign-off                                SIGNOFF PASS        SIGNOFF PASS, S24 (30 passed)
-Release 1.0 cells moved or removed          none                none, both levels
+Commit                                                          5732afe (rebuild R20)
+Release 1.0 sign-off, tile and top          SIGNOFF PASS        SIGNOFF PASS, S25 and S26
+Tile sign-off, ``--release``                SIGNOFF PASS        SIGNOFF PASS, S29 (S27 in the rebuild)
+Top sign-off, ``--release``                 SIGNOFF PASS        S30 running at this commit, no check failed
+Release 1.0 cells moved or removed          none                none, both levels (S27, S28)
 Cells added                                 76 tile, 20 top     76, 20
 Nets rerouted                                                   165 tile, 72 top
-Setup at SS, tile and top                   at least 0 ps       +7.7 ps, +24.5 ps
-Hold at FF, tile and top                    at least 0 ps       +11.6 ps, +7.2 ps
-Clock insertion over the flat design, SS    at most 595 ps      450.1 ps, F6
-Clock skew over the flat design, SS         within 100 ps       56.3 ps (45.3 ps at FF), F6
-Flat timing, tile-to-tile paths, SS and FF  setup and hold met  +261.1 ps, +118.6 ps, F6
-Flat timing, all paths, both modes          setup and hold met  +7.7 ps (SS), +7.2 ps (FF), F6
-Static IR drop, tile and top                0.5% and 2.5%       0.41%, 2.21%
+Setup at SS, tile and top                   at least 0 ps       +7.7 ps, +24.5 ps (S27, S28)
+Hold at FF, tile and top                    at least 0 ps       +11.6 ps, +7.2 ps (S27, S28)
+Clock insertion over the flat design, SS    at most 595 ps      450.1 ps, F8
+Clock skew over the flat design, SS         within 100 ps       56.3 ps (45.3 ps at FF), F8
+Flat timing, tile-to-tile paths, SS and FF  setup and hold met  +261.1 ps, +118.6 ps, F8
+Flat timing, all paths, both modes          setup and hold met  +7.7 ps (SS), +7.2 ps (FF), F8
+Static IR drop, tile and top                0.5% and 2.5%       0.41%, 2.21% (S27, S28)
 Power on the workload at TT                                     tile 13.29 mW, top 132.8 mW
-Own checks                                  all pass            all pass, C4
+Own checks, both releases                   all pass            all pass, C5 and C6
+Rebuild time                                                    2 h 22 min, 15 cores, 8 threads
 ==========================================  ==================  =====================================
+
+The rebuild's time is one run's, on a machine that also ran the tile's
+release run for its last nine minutes.
 
 Figures on paths through the SRAMs rest on their typical-only views and are
 estimates.

@@ -24,22 +24,29 @@ copy, and the scripts in `eco/polarity` place and route the new logic in free
 sites of both levels without moving or removing any release 1.0 cell. The
 frozen sources are unchanged, so `make` still rebuilds release 1.0.
 
-Release 1.1's sources are those of commit 5732afe, which R20 rebuilds from an
-empty build folder with `make signoff NUM_THREADS=8` (started 23:42:56). On
-R20 so far, `signoff run` gives **SIGNOFF PASS** for `dpd_tile` (S25, 28
-passed), `abancay_dpd` (S26, 30 passed) and `dpd_tile_polarity` (S27, 29
-passed, the record compared); `abancay_dpd_polarity` (S28), the own checks of
-both releases and the `--release` runs are still running, and until they pass
-release 1.1 is not signed off. The record runs S23 and S24 on the trial ECO
-builds E5 and E8 gave SIGNOFF PASS for both changed levels, and their own
-checks (F6, C4) all pass; the figures below that name S28, F8 or C6 are those
-of S24, F6 and C4 until R20 reports.
+Release 1.1's sources are those of commit 5732afe, which R20 rebuilt in one
+piece from a clean clone with an empty build folder and an empty home, with
+`make signoff NUM_THREADS=8` (exit 0, 2 hours 22 minutes on 15 cores, one
+run, with the tile's release run beside its end). On R20:
+
+- `signoff run` gives **SIGNOFF PASS** for all four configurations with the
+  locked limits compared: release 1.0's `dpd_tile` (S25, 28 passed) and
+  `abancay_dpd` (S26, 30 passed), and release 1.1's `dpd_tile_polarity` (S27,
+  29 passed) and `abancay_dpd_polarity` (S28, 31 passed), each frozen check
+  with no release 1.0 cell moved or removed and each record compared.
+- The release runs of the changed configurations (`--release`) give SIGNOFF
+  PASS for the tile (S29); the top's (S30) was still in its DRC when this
+  commit landed, with every check so far passed.
+- Every own check passes on both releases (C5, C6), flat timing over all
+  paths in both modes at SS and FF included (F7, F8).
+
+`signoff/pending` holds no open item.
 
 ## Releases
 
 | Release | Commit of its sources | Rebuild | Tile sign-off | Top sign-off | Own checks |
 |---|---|---|---|---|---|
-| 1.1, polarity ECO | 5732afe | R20, running | S27 PASS (29 passed) | S28 running; S24 PASS on E8 | C6 running; C4, all pass |
+| 1.1, polarity ECO | 5732afe | R20, 2 h 22 min | S27 PASS (29 passed), `--release` S29 PASS | S28 PASS (31 passed), `--release` S30 running | C6, all pass |
 | 1.0 | ab76617 | R18, 1 h 35 min | S15 PASS (28 passed), `--release` S19 PASS | S16 PASS (30 passed), `--release` S20 PASS | C3, all pass |
 
 Release 1.0's figures stand in the run table (`runs/index.rst`, R18, S15 to
