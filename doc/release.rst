@@ -67,7 +67,7 @@ Hold at FF, tile and top                    at least 0 ps       +11.6 ps, +7.2 p
 Clock insertion over the flat design, SS    at most 595 ps      436.4 ps, F5
 Clock skew over the flat design, SS         within 100 ps       42.6 ps (37.7 ps at FF), F5
 Flat timing, tile-to-tile paths, SS and FF  setup and hold met  +261.1 ps, +121.0 ps, F5
-Flat timing, all paths, both modes         setup and hold met  +10.9 ps (SS), +7.2 ps (FF), F5
+Flat timing, all paths, both modes          setup and hold met  +10.9 ps (SS), +7.2 ps (FF), F5
 Tile pin pairs aligned                      within one track    1,085 pairs at 0 tracks, C3
 Longest tile-to-tile net                    under 15 um         4.968 um, C3
 Static IR drop, tile and top                0.5% and 2.5%       0.41%, 2.21% (S15, S16)

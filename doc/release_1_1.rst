@@ -20,20 +20,20 @@ How the change was made
 Release 1.1 is an ECO on the routed, signed-off databases of release 1.0. Its
 sources are the release 1.0 sources and ``eco/polarity``:
 
-=====================================  ===========================================================
-File                                   Contents
-=====================================  ===========================================================
-``eco/polarity/polarity.patch``        Changes to the RTL, the bench and the model, which ``make``
-                                       applies to a copy under ``build/polarity/src``
-``eco/polarity/tile.tcl``, ``top.tcl``  The ECO of each level on its release 1.0 ``final.odb``
-``eco/polarity/edit.tcl``,             Shared edit, repair, routing and fill steps, the final
-``repair.tcl``, ``final.tcl``          database, and the timing report before and after
-``report.tcl``
-``eco/polarity/polarity.mk``           The make rules, included by the ``Makefile``
-``eco/polarity/*.json``                The design files of the changed levels, which name the
-                                       patched copy
-``signoff/*_polarity.toml``            The sign-off configurations of the changed levels
-=====================================  ===========================================================
+==========================================  ============================================================
+File                                        Contents
+==========================================  ============================================================
+``eco/polarity/polarity.patch``             Changes to the RTL, the bench and the model, which ``make``
+                                            applies to a copy under ``build/polarity/src``
+``eco/polarity/tile.tcl``, ``top.tcl``      The ECO of each level on its release 1.0 ``final.odb``
+``eco/polarity/edit.tcl``, ``repair.tcl``,  Shared edit, repair, routing and fill steps, the final
+``final.tcl``, ``report.tcl``               database, and the timing report before and after
+``eco/polarity/polarity.mk``                The make rules, included by the ``Makefile``
+``eco/polarity/handoff.mk``                 The release 1.1 hand-off rules
+``eco/polarity/*.json``                     The design files of the changed levels, which name the
+                                            patched copy
+``signoff/*_polarity.toml``                 The sign-off configurations of the changed levels
+==========================================  ============================================================
 
 Each configuration includes its level's locked limits unchanged, and has a
 ``[frozen]`` table whose ``start`` is the release 1.0 database and whose
