@@ -96,7 +96,7 @@ Figure                                      Required            Rebuild
 Commit                                                          5732afe (rebuild R20)
 Release 1.0 sign-off, tile and top          SIGNOFF PASS        SIGNOFF PASS, S25 and S26
 Tile sign-off, ``--release``                SIGNOFF PASS        SIGNOFF PASS, S29 (S27 in the rebuild)
-Top sign-off, ``--release``                 SIGNOFF PASS        S30 running at this commit, no check failed
+Top sign-off, ``--release``                 SIGNOFF PASS        SIGNOFF PASS, S30 (S28 in the rebuild)
 Release 1.0 cells moved or removed          none                none, both levels (S27, S28)
 Cells added                                 76 tile, 20 top     76, 20
 Nets rerouted                                                   165 tile, 72 top

@@ -27,7 +27,8 @@ frozen sources are unchanged, so `make` still rebuilds release 1.0.
 Release 1.1's sources are those of commit 5732afe, which R20 rebuilt in one
 piece from a clean clone with an empty build folder and an empty home, with
 `make signoff NUM_THREADS=8` (exit 0, 2 hours 22 minutes on 15 cores, one
-run, with the tile's release run beside its end). On R20:
+run, with the tile's release run beside its end). The commits after 5732afe
+change only documents and run records. On R20:
 
 - `signoff run` gives **SIGNOFF PASS** for all four configurations with the
   locked limits compared: release 1.0's `dpd_tile` (S25, 28 passed) and
@@ -35,8 +36,7 @@ run, with the tile's release run beside its end). On R20:
   29 passed) and `abancay_dpd_polarity` (S28, 31 passed), each frozen check
   with no release 1.0 cell moved or removed and each record compared.
 - The release runs of the changed configurations (`--release`) give SIGNOFF
-  PASS for the tile (S29); the top's (S30) was still in its DRC when this
-  commit landed, with every check so far passed.
+  PASS for the tile (S29, 29 passed) and the top (S30, 31 passed).
 - Every own check passes on both releases (C5, C6), flat timing over all
   paths in both modes at SS and FF included (F7, F8).
 
@@ -46,7 +46,7 @@ run, with the tile's release run beside its end). On R20:
 
 | Release | Commit of its sources | Rebuild | Tile sign-off | Top sign-off | Own checks |
 |---|---|---|---|---|---|
-| 1.1, polarity ECO | 5732afe | R20, 2 h 22 min | S27 PASS (29 passed), `--release` S29 PASS | S28 PASS (31 passed), `--release` S30 running | C6, all pass |
+| 1.1, polarity ECO | 5732afe | R20, 2 h 22 min | S27 PASS (29 passed), `--release` S29 PASS | S28 PASS (31 passed), `--release` S30 PASS | C6, all pass |
 | 1.0 | ab76617 | R18, 1 h 35 min | S15 PASS (28 passed), `--release` S19 PASS | S16 PASS (30 passed), `--release` S20 PASS | C3, all pass |
 
 Release 1.0's figures stand in the run table (`runs/index.rst`, R18, S15 to
