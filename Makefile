@@ -9,6 +9,7 @@ include flow/common/common.mk
 include flow/tile/tile.mk
 include flow/top/top.mk
 include eco/polarity/polarity.mk
+include eco/recovery/recovery.mk
 
 SIGNOFF ?= signoff
 CHECK_FLOORPLAN = $(OPENROAD) -python -no_init -no_splash scripts/check_floorplan.py
@@ -37,6 +38,14 @@ function:
 function-polarity: polarity-src
 	$(SIGNOFF) run signoff/dpd_tile_polarity.toml --only lock,design,bench,coverage,mutants --out build/ci/dpd_tile_polarity.function
 	$(SIGNOFF) run signoff/abancay_dpd_polarity.toml --only lock,design,bench,coverage,mutants --out build/ci/abancay_dpd_polarity.function
+
+# Release 1.2 has the design files of release 1.1, so its bench, coverage
+# and mutants are those of function-polarity. Its configurations are read
+# and checked against the lock here.
+.PHONY: function-recovery
+function-recovery: polarity-src
+	$(SIGNOFF) run signoff/dpd_tile_recovery.toml --only lock,design --out build/ci/dpd_tile_recovery.function
+	$(SIGNOFF) run signoff/abancay_dpd_recovery.toml --only lock,design --out build/ci/abancay_dpd_recovery.function
 
 # Constraints and taps of both levels before routing. CI places the tile
 # alone, so the top is judged on its synthesized netlist.
@@ -71,18 +80,20 @@ mutant-proofs:
 	done
 
 .PHONY: ci
-ci: model-test function function-polarity mutant-proofs ci-tile check-floorplan early early-polarity
+ci: model-test function function-polarity function-recovery mutant-proofs ci-tile check-floorplan early early-polarity
 	@echo "ci: all passed"
 
 # hand-off views of both levels
 include flow/handoff.mk
 include eco/polarity/handoff.mk
+include eco/recovery/handoff.mk
 
 
 # sign-off of both levels, tile first, since the top's levels check reads its run
 SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff signoff-tile signoff-top own-checks signoff-tile-polarity signoff-top-polarity own-checks-polarity
+.PHONY: signoff-tile-recovery signoff-top-recovery own-checks-recovery
 signoff-tile: $(TILE)/synth.v $(TILE)/final.odb $(TILE)/final.gds
 	$(SIGNOFF) run signoff/dpd_tile.toml
 
@@ -100,6 +111,17 @@ own-checks-polarity: polarity-tile polarity-top
 	  OWN_TILE_SIGNOFF=build/signoff/dpd_tile_polarity OWN_TOP_SIGNOFF=build/signoff/abancay_dpd_polarity \
 	  OWN_RTL=$(POL_SRC)/rtl OWN_OUT=$(POL)
 
+signoff-tile-recovery: recovery-tile
+	$(SIGNOFF) run signoff/dpd_tile_recovery.toml
+
+signoff-top-recovery: recovery-top
+	$(SIGNOFF) run signoff/abancay_dpd_recovery.toml
+
+own-checks-recovery: recovery-tile recovery-top
+	$(MAKE) own-checks OWN_TILE=$(REC_TILE) OWN_TOP=$(REC_TOP) OWN_TILE_LEF=$(REC_TILE)/views/dpd_tile.lef \
+	  OWN_TILE_SIGNOFF=build/signoff/dpd_tile_recovery OWN_TOP_SIGNOFF=build/signoff/abancay_dpd_recovery \
+	  OWN_RTL=$(POL_SRC)/rtl OWN_OUT=$(REC)
+
 # Run every check, then fail if any of them failed, so that one miss
 # leaves the others on record. Each sign-off run and each set of own checks
 # writes its exit status under build/status and starts as soon as what it
@@ -112,15 +134,16 @@ STATUS := build/status
 SIGNOFF_JOBS ?= 3
 SIGNOFF_CORES ?= 5
 
-SIGNOFF_ITEMS := dpd_tile abancay_dpd dpd_tile_polarity abancay_dpd_polarity own-checks own-checks-polarity
+SIGNOFF_ITEMS := dpd_tile abancay_dpd dpd_tile_polarity abancay_dpd_polarity dpd_tile_recovery abancay_dpd_recovery \
+  own-checks own-checks-polarity own-checks-recovery
 
 # The levels' folders are made first, because the parallel make can reach a
 # rule that writes into one (the GDS layer table) before the flow has made it.
 signoff:
-	@mkdir -p $(STATUS) $(TILE) $(TOP_BUILD) $(POL_TILE) $(POL_TOP)
+	@mkdir -p $(STATUS) $(TILE) $(TOP_BUILD) $(POL_TILE) $(POL_TOP) $(REC_TILE) $(REC_TOP)
 	rm -f $(STATUS)/*
 	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix $(STATUS)/,$(SIGNOFF_ITEMS)) || true
-	status=0; $(MAKE) handoff handoff-polarity || status=$$?; echo $$status > $(STATUS)/handoff
+	status=0; $(MAKE) handoff handoff-polarity handoff-recovery || status=$$?; echo $$status > $(STATUS)/handoff
 	@status=0; \
 	for item in $(SIGNOFF_ITEMS) handoff; do \
 	  result=$$(cat $(STATUS)/$$item 2>/dev/null || echo "not run"); \
@@ -148,6 +171,16 @@ $(STATUS)/own-checks: | $(STATUS)/dpd_tile $(STATUS)/abancay_dpd
 
 $(STATUS)/own-checks-polarity: | $(STATUS)/dpd_tile_polarity $(STATUS)/abancay_dpd_polarity
 	status=0; $(MAKE) own-checks-polarity || status=$$?; echo $$status > $@
+
+$(STATUS)/dpd_tile_recovery: recovery-tile
+	@mkdir -p $(@D)
+	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dpd_tile_recovery.toml || status=$$?; echo $$status > $@
+
+$(STATUS)/abancay_dpd_recovery: recovery-top | $(STATUS)/dpd_tile_recovery
+	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/abancay_dpd_recovery.toml || status=$$?; echo $$status > $@
+
+$(STATUS)/own-checks-recovery: | $(STATUS)/dpd_tile_recovery $(STATUS)/abancay_dpd_recovery
+	status=0; $(MAKE) own-checks-recovery || status=$$?; echo $$status > $@
 
 # The own checks read the levels named by these, release 1.0 unless set.
 OWN_TILE ?= $(TILE)

@@ -218,3 +218,89 @@ plan before work began.
      - The changed levels are recorded from a first build, and the record is
        committed before the clean rebuild that decides the release.
      - The clean rebuild's sign-off of both changed configurations.
+
+Release 1.2: power recovery
+---------------------------
+
+The power recovery plan, an ECO on the release 1.1 layout, was reviewed once
+by reading it, with the ECO scripts and the release 1.1 sign-off reports,
+against the requirements and the release 1.1 targets. Seven faults were
+reported. Six were fixed in the plan and the scripts before the first build,
+and one (RC-5) did not hold when checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RC-1
+     - The top counts each tile at the tile's own figure, so 120.0 mW at the
+       top needs a tile of at most 11.70 mW, tighter than the tile's target of
+       12.0 mW. A trial of the swap with plain give-back reached 12.04 mW, which
+       misses both.
+     - critical
+     - The plan derives the tile figure that the top needs. Trials of the
+       give-back are compared by their power at TT before any routing (E9 to
+       E12). The chosen one restores a path's launching register first, and
+       the restored cells are offered again in two more passes. A miss at
+       either level goes to the pending list with its figure.
+     - ``power_mw`` goals of both sign-off configurations.
+   * - RC-2
+     - The give-back ran on the start's wires, then the nets of several
+       thousand resized cells were routed again and the database was written
+       with no new timing. Paths left at 10 to 12 ps could end below 0 ps.
+     - major
+     - After routing, the tile is extracted again, the give-back and the
+       hold and limit repairs run on the new parasitics, and any net that they
+       change is routed again.
+     - The timing lines of the ECO log; ``slack`` in both sign-off runs.
+   * - RC-3
+     - The platform bars ``xp`` drives from repair. Several of them have pins
+       of one narrow shape (XNOR2xp5 pin B is 18 nm wide), and thousands
+       arriving at once invite pin-access failures in the router.
+     - major
+     - The ladder overrides the bar on purpose and the first build's router
+       log and markers are read before any other step. The fallback is the
+       flavour swap at the same drive for the masters whose pins the router
+       cannot reach.
+     - ``routing`` and ``drc`` in the tile's sign-off run.
+   * - RC-4
+     - The narrower cells leave gaps of one to six sites, and the release 1.1
+       fill step places decap cells after routing, which can break spacing to
+       wires.
+     - major
+     - The ECO's own fill step places plain fillers only, then connects the
+       supplies and checks the placement.
+     - ``placement``, ``grid`` and ``drc`` in both sign-off runs.
+   * - RC-5
+     - The slew and capacitance repair passes report names such as
+       ``u_bank.g_entry[24].active_q[6]_reg/QN`` to ``get_pins``, which could
+       read the brackets as a pattern and skip a miss at any register pin.
+     - minor
+     - Checked in the ECO's session: ``get_pins`` finds such a name as
+       written, so no miss was skipped. Names are escaped anyway, and a name
+       that matches nothing is printed.
+     - ``electrical`` in both sign-off runs.
+   * - RC-6
+     - In the ECO's session an ICG with SE held at 1 passes no clock edge, so
+       the pass with ``scan_en`` at 1 does not time the 1,722 gated registers
+       of a tile, and a smaller load speeds its driver, which restoring the
+       capturing register never undoes.
+     - minor
+     - Left to sign-off, which times the gated registers in shift mode at SS
+       and FF. A hold miss there is mended on the launching net's downsized
+       loads.
+     - ``slack`` in shift mode in both sign-off runs.
+   * - RC-7
+     - The port-path marking keeps the cells between a port and its first
+       register, but other loads on a port register's output are swapped, so
+       the register's clock-to-output at the port moves slightly (about 1 ps).
+     - minor
+     - The plan says that the tile's port timing is measured again, not that
+       it is unchanged. The top's sign-off reads the release 1.2 views and the
+       flat timing reads both netlists.
+     - ``slack`` of the top's sign-off; flat timing on release 1.2.

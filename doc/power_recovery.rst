@@ -1,0 +1,175 @@
+Power Recovery Plan (Release 1.2)
+=================================
+
+Release 1.2 takes power and cell area out of release 1.1 without changing its
+function, interface, floorplan, clock tree or targets. Its targets are a tile
+of at most 12.0 mW and a top of at most 120.0 mW, as ``power_mw`` of the
+sign-off run on the bench's ``workload`` at TT, with every release 1.1 target
+measured again.
+
+The chip carries eight tiles, and the top counts each at its own sign-off
+figure, so a tile's saving is worth eight times as much at the top:
+
+.. code-block:: text
+
+   top power = top's own cells + SRAMs + 8 x tile power
+   release 1.1: 132.83 = 4.09 + 22.43 + 8 x 13.29 mW   (S27, S28)
+
+The SRAMs' 22.43 mW is fixed. With the top's own cells unchanged, 120.0 mW at
+the top needs a tile of at most 11.68 mW, which is 12% below release 1.1 and
+tighter than the tile's own target. The top's own cells could give back at most
+0.14 mW of it.
+
+Where the power goes
+--------------------
+
+The figures below are those of the release 1.1 sign-off runs S27 (tile) and
+S28 (top) on the workload at TT. ``scripts/power_breakdown.py`` splits each
+run's ``power/instances.tsv`` by unit: a register belongs to the unit that its
+name gives, a logic cell to the unit of the first register downstream, and a
+buffer or inverter that a register drives through buffers only to that
+register's broadcast net.
+
+=================================  ============  ========  ==========  =========
+Tile, release 1.1 (S27)            Internal      Switching  Leakage    Total
+=================================  ============  ========  ==========  =========
+Sign-off groups                    7.02 mW       6.23 mW   0.031 mW    13.29 mW
+=================================  ============  ========  ==========  =========
+
+========================================  =======  ========  =======
+Tile unit (S27)                           Cells    mW        Share
+========================================  =======  ========  =======
+Lanes, logic (adder trees, round)         20,917   7.89      59.4%
+Lanes, registers                          1,023    2.33      17.5%
+Clock tree and clock gates                285      1.40      10.5%
+Feedthrough, symbol broadcast buffers     536      1.00      7.5%
+Feedthrough, registers and logic          602      0.59      4.5%
+Coefficient bank, all                     3,832    0.05      0.4%
+========================================  =======  ========  =======
+
+The coefficient bank, its clock gates and its broadcast nets draw almost
+nothing on the workload: the set is loaded once, and both banks then sit
+behind their gates with constant outputs. The lanes take a new word every
+cycle of the workload, so every lane register and adder tree switches every
+cycle, and no gating or operand isolation in the RTL can save power on this
+run. The lanes' logic and registers, 77% of the tile, are where the power is.
+
+By cell, 2,908 SDFHx1 take 2.71 mW, 3,112 XNOR2x2 take 1.94 mW, the 93
+BUFx8 clock leaves 1.10 mW and 975 XOR2x2 0.46 mW. Every logic cell is LVT:
+synthesis mapped to LVT first, and the platform's list of cells that repair
+may not use bars every ``xp`` drive, so the XNOR2, XOR2, NAND2 and NOR2 gates
+sit at drives of x1 or x2 where xp5 or xp67 twins exist.
+
+At the top, the own cells draw 4.09 mW: the feeder's registers 1.26 mW, the
+clock tree 1.11 mW, the capture's registers 0.44 mW and the feeder's logic
+0.35 mW. The LMS engine, the register port and the coefficient master are
+idle on the workload.
+
+Leakage and threshold flavour
+-----------------------------
+
+Leakage is 0.031 mW of the tile's 13.29 mW (0.2%) at TT, so a swap from LVT
+to RVT for its leakage alone is not worth doing. It pays for another reason.
+An RVT cell has less internal power and lower input capacitance than its LVT
+twin. Swapping every logic cell of the tile to RVT at the same drive, with no
+regard to timing, gives 12.46 mW (-0.82 mW), and every cell to RVT at its
+smallest drive gives 11.30 mW (-1.99 mW), of which leakage is 0.027 mW. Both
+figures come from the TT power session of S27 with the cells replaced and the
+activity and parasitics unchanged, so they are bounds, not results.
+
+Slack to give
+-------------
+
+At SS, with the sign-off constraints and parasitics of S27, the tile's logic
+cells have this much setup slack through them:
+
+================  =======  ============
+Worst slack       Cells    Their power
+================  =======  ============
+under 25 ps       193      0.15 mW
+25 to 50 ps       1,424    0.72 mW
+50 to 100 ps      6,701    3.03 mW
+100 to 200 ps     10,001   4.15 mW
+200 ps and more   8,571    3.84 mW
+================  =======  ============
+
+The table leaves out the clock tree, the clock gates and the fill.
+
+Most of the power sits in cells with 50 ps or more to give. An RVT twin or a
+smaller drive costs a stage about 5 to 20 ps at SS, so most cells can take
+one, but not every cell on one path.
+
+Method
+------
+
+The recovery is an ECO on the routed release 1.1 databases, since the
+analysis finds nothing that new RTL would save on the workload. Each level's
+ECO swaps cells for cheaper twins of the same function, in place:
+
+1. Every logic cell with at least 15 ps of setup slack at SS is swapped for
+   its cheaper twin: the smaller drive in RVT where one exists (XNOR2x2 to
+   XNOR2xp5, NAND2x1 to NAND2xp5, BUFx5 to BUFx3), else its own drive in
+   RVT. A twin is never wider than the cell, so every cell keeps its origin
+   and no cell moves.
+2. Along every path under 10 ps of setup slack at SS, swapped cells are
+   restored until the path meets 10 ps: the launching register first, since
+   a register's twin saves little and slows every path that leaves it, then
+   the logic cells, slowest stage first.
+3. A slower cell only adds hold slack, but an RVT register needs a different
+   hold time. The capturing register of any hold path under 12 ps at FF, in
+   either case of ``scan_en``, is restored. Drivers of any pin that breaks a
+   slew or capacitance limit are restored too, and step 2 runs again.
+   The cells restored so far are then offered again where they have the
+   slack, in two more passes in which only they can be restored.
+4. A swap between flavours keeps every pin shape, so those cells keep their
+   wires. The nets of every cell whose drive changed lose their wires and are
+   routed again incrementally.
+5. The routed tile is extracted again, and steps 2 and 3 run once more on the
+   new parasitics. Any net that they change is routed again.
+6. The gaps that the narrower cells leave are filled with plain fillers, since
+   a decap placed beside routed wires can break their spacing.
+
+The trials behind these choices (E9 to E12 in the run records) showed that a
+ladder of twins (smaller drive in RVT, then in LVT, then own drive in RVT)
+saves less than a plain restore, because a cell left half way saves less than
+the cell that a restore would have left swapped.
+
+The platform keeps ``xp`` drives out of repair to ease routing, and several
+of them have pins of one narrow shape. The ECO uses them on purpose, because
+they hold most of the saving, and the router's markers and the sign-off
+``routing`` and ``drc`` checks judge the result.
+
+These cells keep their masters: the clock tree and the clock gates, because
+insertion, skew and the tile-to-tile hold rest on them and their RVT twins
+would save only 0.06 mW a tile (93 leaves, 172 gates and 11 trunk buffers,
+same TT session), the hold cells, and every cell
+between a port and its first register, that register included. Other loads
+on a port register's output can still change, which moves its
+clock-to-output by about 1 ps, so the tile's views are written again and the
+top's port budgets, port-register skew and tile-to-tile hold are measured
+again on them.
+
+The top's own cells keep their masters. Every one of them in RVT at the same
+drive would save 0.14 mW with no regard to timing, and a trial of the swap
+and give-back on the top saved 0.07 mW and took 1.4 ps off the top's worst
+hold at FF, which is already the design's tightest at +7.2 ps. Release 1.2's
+top is therefore the release 1.1 database with the release 1.2 tiles: the
+top's views and parasitics are written again with the new tile views, and
+its GDS takes the new tile GDS.
+
+Expected recovery and checks
+----------------------------
+
+================================  ================  ===================================
+Step                              Expected          Checked by
+================================  ================  ===================================
+Tile swap and give-back           -1.2 to -1.6 mW   ``power_mw`` of the tile's sign-off
+Top, eight tiles                  -10 to -13 mW     ``power_mw`` of the top's sign-off
+================================  ================  ===================================
+
+Every release 1.1 target is measured again by the sign-off runs of both
+levels, the flat timing script and the other test scripts. The frozen check
+holds each level to its release 1.1 database, with ports, placement, pins,
+pin order and outline kept. The tile's keeps its logic but for sizes and its
+clock tree, and the top's keeps its netlist and base layers. The goals allow
+no added, removed or moved cell.
