@@ -31,6 +31,22 @@ abancay_dpd_polarity,setup_slack_ns,0.024464
 abancay_dpd_polarity,synth_cells,11143
 abancay_dpd_polarity,timed_endpoints,14772
 abancay_dpd_polarity,wire_length_um,94279.4
+abancay_dpd_recovery,bench_cycles,10061
+abancay_dpd_recovery,bench_latency_cycles,13
+abancay_dpd_recovery,bench_symbols_per_cycle,48
+abancay_dpd_recovery,cell_area_um2,2096.6
+abancay_dpd_recovery,core_area_um2,69131.9
+abancay_dpd_recovery,die_area_um2,69151
+abancay_dpd_recovery,excepted_endpoints,260
+abancay_dpd_recovery,exceptions,18
+abancay_dpd_recovery,hold_slack_ns,0.007193
+abancay_dpd_recovery,max_delays_ns,0.903
+abancay_dpd_recovery,period_ns,0.903
+abancay_dpd_recovery,power_mw,121.891
+abancay_dpd_recovery,setup_slack_ns,0.024464
+abancay_dpd_recovery,synth_cells,11143
+abancay_dpd_recovery,timed_endpoints,14772
+abancay_dpd_recovery,wire_length_um,94279.4
 dpd_tile,bench_cycles,10061
 dpd_tile,bench_latency_cycles,13
 dpd_tile,bench_symbols_per_cycle,48
@@ -61,3 +77,18 @@ dpd_tile_polarity,setup_slack_ns,0.007688
 dpd_tile_polarity,synth_cells,25873
 dpd_tile_polarity,timed_endpoints,12394
 dpd_tile_polarity,wire_length_um,160812
+dpd_tile_recovery,bench_cycles,10061
+dpd_tile_recovery,bench_latency_cycles,13
+dpd_tile_recovery,bench_symbols_per_cycle,48
+dpd_tile_recovery,cell_area_um2,3645.79
+dpd_tile_recovery,core_area_um2,6639.62
+dpd_tile_recovery,die_area_um2,6670.64
+dpd_tile_recovery,excepted_endpoints,0
+dpd_tile_recovery,exceptions,2
+dpd_tile_recovery,hold_slack_ns,0.010858
+dpd_tile_recovery,period_ns,0.903
+dpd_tile_recovery,power_mw,11.9216
+dpd_tile_recovery,setup_slack_ns,0.005624
+dpd_tile_recovery,synth_cells,25873
+dpd_tile_recovery,timed_endpoints,12394
+dpd_tile_recovery,wire_length_um,160955

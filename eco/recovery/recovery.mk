@@ -31,12 +31,26 @@ $(REC_TILE)/swapped.odb $(REC_TILE)/reports/swaps_placed.tsv &: $(REC)/stamps/ti
 	cp $(REC_TILE)/reports/swaps.tsv $(REC_TILE)/reports/swaps_placed.tsv
 
 $(REC)/stamps/tile_route: $(REC_TILE)/swapped.odb FORCE
-	@$(STAMP) $@ $(REC_TILE)/swapped.odb $(REC_TILE)/reports/swaps_placed.tsv eco/recovery/tile_route.tcl eco/recovery/tile_restore.tcl \
+	@$(STAMP) $@ $(REC_TILE)/swapped.odb $(REC_TILE)/reports/swaps_placed.tsv eco/recovery/tile_route.tcl \
 	  $(REC_SCRIPTS) $(TILE_SDC) -- $(REC_MARGINS) adjustment=$(TILE_ROUTE_ADJUSTMENT)
 
-$(REC_TILE)/final.odb $(REC_TILE)/final.def $(REC_TILE)/final.v $(REC_TILE)/reports/swaps.tsv &: $(REC)/stamps/tile_route
+$(REC_TILE)/routed.odb $(REC_TILE)/reports/swaps_routed.tsv $(REC_TILE)/reports/restores_routed.tsv &: $(REC)/stamps/tile_route
 	cp $(REC_TILE)/reports/swaps_placed.tsv $(REC_TILE)/reports/swaps.tsv
 	ECO_OUT=$(REC_TILE) $(REC_MARGINS) $(TILE_ODB) -log $(REC_TILE)/logs/eco_route.log eco/recovery/tile_route.tcl
+	cp $(REC_TILE)/reports/swaps.tsv $(REC_TILE)/reports/swaps_routed.tsv
+	cp $(REC_TILE)/reports/restores.tsv $(REC_TILE)/reports/restores_routed.tsv
+
+# The slew limit (ps) below the kit's 320 ps that the restores keep to
+RECOVERY_SLEW_LIMIT ?= 300
+
+$(REC)/stamps/tile_restore: $(REC_TILE)/routed.odb FORCE
+	@$(STAMP) $@ $(REC_TILE)/routed.odb $(REC_TILE)/reports/swaps_routed.tsv $(REC_TILE)/reports/restores_routed.tsv \
+	  eco/recovery/tile_limits.tcl eco/recovery/tile_restore.tcl $(REC_SCRIPTS) $(TILE_SDC) -- slew=$(RECOVERY_SLEW_LIMIT)
+
+$(REC_TILE)/final.odb $(REC_TILE)/final.def $(REC_TILE)/final.v $(REC_TILE)/reports/swaps.tsv &: $(REC)/stamps/tile_restore
+	cp $(REC_TILE)/reports/swaps_routed.tsv $(REC_TILE)/reports/swaps.tsv
+	cp $(REC_TILE)/reports/restores_routed.tsv $(REC_TILE)/reports/restores.tsv
+	ECO_OUT=$(REC_TILE) RECOVERY_SLEW_LIMIT=$(RECOVERY_SLEW_LIMIT) $(TILE_ODB) -log $(REC_TILE)/logs/eco_limits.log eco/recovery/tile_limits.tcl
 	ECO_OUT=$(REC_TILE) $(TILE_ODB) -log $(REC_TILE)/logs/eco_restore.log eco/recovery/tile_restore.tcl
 	ECO_OUT=$(REC_TILE) $(TILE_ODB) -log $(REC_TILE)/logs/final.log eco/recovery/final.tcl
 
