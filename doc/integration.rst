@@ -12,14 +12,19 @@ in the Abancay-DPD plan. This page gives what you need to place, connect and
 time the block in the chip.
 
 The figures below come from the runs named in each table, which are listed in
-the Abancay-DPD run table. Release 1.1, the current release, adds the DAC
-polarity inversion to release 1.0 as an ECO (Abancay-DPD Release 1.1). It is
-built by the clean rebuild R20, in which the four sign-off configurations pass
-(release 1.0: S25 and S26; release 1.1: S27 and S28). The figure tables below
-come from release 1.1's sign-off runs and flat timing, as their header names
-them. Release 1.0 was built by the clean rebuild R18 (S15, S16, F5). The
-tables of views and checks name the runs that first read each view (S5 and
-S7); the runs of R18 read the same kinds of view, rebuilt. The open items are
+the Abancay-DPD run table. Release 1.2, the current release, is release 1.1
+with less power (Abancay-DPD Release 1.2): logic cells of the tile take
+cheaper twins of the same function in place, and the tile is routed again on
+its placement. Its ports, pins, registers, scan chains and function are
+release 1.1's. The figure tables below come from its first build, judged by
+S32 (tile, SIGNOFF PASS) and S35 (top, SIGNOFF OPEN with its power goal
+open), and its flat timing F9, as their header names them; its clean rebuild
+has not been run yet. Release 1.1 adds the DAC polarity inversion to release
+1.0 as an ECO (Abancay-DPD Release 1.1) and is built by the clean rebuild R20
+(release 1.0: S25 and S26; release 1.1: S27 and S28). Release 1.0 was built by
+the clean rebuild R18 (S15, S16, F5). The tables of views and checks name the
+runs that first read each view (S5 and S7); the runs of R18 read the same
+kinds of view, rebuilt. The open items are
 listed at the end of this page.
 
 Hand-off views
@@ -306,15 +311,29 @@ an arbitrary state, so assert both resets before functional use.
 Known limitations and open items
 --------------------------------
 
-Both levels of both releases are signed off in the clean rebuild R20 (release
-1.0: S25 and S26; release 1.1: S27 and S28), and every own check passes on
-both releases (C5, C6), flat timing over all paths in both modes at SS and FF
-included (F7, F8). ``signoff/pending`` holds no open item.
+Both levels of releases 1.0 and 1.1 are signed off in the clean rebuild R20
+(release 1.0: S25 and S26; release 1.1: S27 and S28), and every own check
+passes on both releases (C5, C6), flat timing over all paths in both modes at
+SS and FF included (F7, F8).
 
-``make handoff-polarity`` collects release 1.1's views in
-``build/handoff_1_1/``, with the same names and kinds as release 1.0's below
-and a manifest that names release 1.1's sign-off runs. Take those views for a
-chip that uses release 1.1.
+Release 1.2 is not signed off at the top. Its tile passes (S32, 11.92 mW
+against 12.0 mW), but the top takes 121.89 mW against 120.0 mW (S35), which
+``signoff/pending`` lists with its cause, and its clean rebuild has not been
+run. Every other check of S35 and every own check (C7) passes.
+
+``make handoff-polarity`` and ``make handoff-recovery`` collect release 1.1's
+and release 1.2's views in ``build/handoff_1_1/`` and ``build/handoff_1_2/``,
+with the same names and kinds as release 1.0's below and a manifest that
+names each release's sign-off runs. Take the views of the release that your
+chip uses, and never mix a tile of one release with a top of another.
+
+Release 1.2 changes the tile's Liberty views at its ports, because the tile
+was routed again. At SS the symbol inputs' setup rises by up to 27.4 ps and
+their hold falls by as much, the symbol outputs' clock-to-output rises by up
+to 13.3 ps and the DAC codes' by up to 5.3 ps (at FF: 12.6, 11.5 and 4.1 ps).
+``scripts/compare_views.py`` gives the change of every port group, and the
+run records keep its report. The tile's clock pin and clock tree arcs moved
+by under 1.5 ps.
 
 These limits hold for every build:
 

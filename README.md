@@ -12,40 +12,59 @@ symbols each) in one row east of the top (`abancay_dpd`), on a die of
 
 ![Placed top: SRAMs and top logic at the west end, eight tiles east of them, DAC port buffers along the north edge](runs/images/top_place.png)
 
+## Release 1.2
+
+Release 1.2 is release 1.1 with less power: the same function, registers,
+ports, pins, outline, floorplan, clock tree, latency and scan chains, with
+logic cells of the tile swapped in place for cheaper twins of the same
+function (the smaller drive in RVT, else the same drive in RVT). It is an
+ECO on the routed release 1.1 databases, in `eco/recovery`: the swap keeps
+every cell in its place, gives cells back along any path that needs them,
+routes the tile again on its placement and restores what the new wires need.
+The top's own cells keep their masters, since their swap saves 0.07 mW
+(E13); its GDS, views and parasitics take the release 1.2 tiles. The analysis
+and the method are in the power recovery plan (`doc/power_recovery.rst`),
+and the release note is `doc/release_1_2.rst`.
+
+Release 1.2's figures come from its first build in the build of R20
+(E16, then `make recovery-top`), judged by S32 (tile) and S35 (top) with
+`--record`, F9 and C7, on the sources of commit d77c16a. The clean rebuild
+that decides release 1.2, one `make signoff` of all three releases from an
+empty build, has not been run yet.
+
+| Level | Power at TT, release 1.1 | Release 1.2 | Target | Cell area, 1.1 | 1.2 | Sign-off |
+|---|---|---|---|---|---|---|
+| Tile | 13.29 mW (S27) | 11.92 mW, -10.3% (S32) | at most 12.0 mW, met | 3,795.0 um2 | 3,645.8 um2 (S32) | S32 SIGNOFF PASS, 28 passed |
+| Top | 132.8 mW (S28) | 121.89 mW, -8.2% (S35) | at most 120.0 mW, **missed** | 2,096.6 um2 own | 2,096.6 um2 own (S35) | S35 SIGNOFF OPEN (29 passed; power goal open) |
+
+The top counts each tile at the tile's own run's figure, so eight tiles at
+11.92 mW give 95.4 mW, the four SRAMs a fixed 22.4 mW and the top's own
+cells 4.1 mW. 120.0 mW needs tiles of at most 11.68 mW, and the tile's swap
+stops at 11.92 mW where the lanes' paths run out of setup slack (every logic
+cell swapped with timing ignored would give 11.30 mW). The miss stands in
+`signoff/pending` with its figure and cause, so the top's sign-off is OPEN,
+not PASS, and release 1.2 is not signed off at the top. Every other release
+1.1 target holds on release 1.2: tile setup +5.6 ps and hold +10.9 ps, flat
+timing over all paths +5.6 ps (SS) and +7.2 ps (FF), tile-to-tile hops
++254.0 and +120.4 ps, flat insertion 450.1 ps and skew 56.3 ps, and every
+scan chain, reset case and floorplan target (C7).
+
 ## Release 1.1
 
 Release 1.1 adds a DAC polarity inversion: the register POLARITY (0x07F) makes
 every tile drive the complement of each code (255 - code) from the marked word
 of the next commit on, so that a lane whose differential pair is swapped
 between the DAC and the modulator is corrected inside the block. It is an ECO
-on the routed and signed-off databases of release 1.0: the RTL, bench and model
-changes are the patch `eco/polarity/polarity.patch`, which `make` applies to a
-copy, and the scripts in `eco/polarity` place and route the new logic in free
-sites of both levels without moving or removing any release 1.0 cell. The
-frozen sources are unchanged, so `make` still rebuilds release 1.0.
-
-Release 1.1's sources are those of commit 5732afe, which R20 rebuilt in one
-piece from a clean clone with an empty build folder and an empty home, with
-`make signoff NUM_THREADS=8` (exit 0, 2 hours 22 minutes on 15 cores, one
-run, with the tile's release run beside its end). The commits after 5732afe
-change only documents and run records. On R20:
-
-- `signoff run` gives **SIGNOFF PASS** for all four configurations with the
-  locked limits compared: release 1.0's `dpd_tile` (S25, 28 passed) and
-  `abancay_dpd` (S26, 30 passed), and release 1.1's `dpd_tile_polarity` (S27,
-  29 passed) and `abancay_dpd_polarity` (S28, 31 passed), each frozen check
-  with no release 1.0 cell moved or removed and each record compared.
-- The release runs of the changed configurations (`--release`) give SIGNOFF
-  PASS for the tile (S29, 29 passed) and the top (S30, 31 passed).
-- Every own check passes on both releases (C5, C6), flat timing over all
-  paths in both modes at SS and FF included (F7, F8).
-
-`signoff/pending` holds no open item.
+on the routed and signed-off databases of release 1.0. Its sources are those
+of commit 5732afe, rebuilt in one piece by R20 (`make signoff`, exit 0), with
+SIGNOFF PASS for all four configurations of releases 1.0 and 1.1 (S25 to S28)
+and for the `--release` runs of release 1.1 (S29, S30).
 
 ## Releases
 
 | Release | Commit of its sources | Rebuild | Tile sign-off | Top sign-off | Own checks |
 |---|---|---|---|---|---|
+| 1.2, power recovery | d77c16a | not yet; first build E16 | S32 PASS (28 passed), 11.92 mW | S35 OPEN (29 passed), 121.89 mW against 120.0 | C7, all pass |
 | 1.1, polarity ECO | 5732afe | R20, 2 h 22 min | S27 PASS (29 passed), `--release` S29 PASS | S28 PASS (31 passed), `--release` S30 PASS | C6, all pass |
 | 1.0 | ab76617 | R18, 1 h 35 min | S15 PASS (28 passed), `--release` S19 PASS | S16 PASS (30 passed), `--release` S20 PASS | C3, all pass |
 
@@ -54,43 +73,44 @@ S20, F5, C3) and in its release note (`doc/release.rst`).
 
 ## Targets and results
 
-Release 1.1's figures come from the clean rebuild R20 of commit
-5732afe, judged by the runs named in each row; release 1.0's come
-from R18 of ab76617 (records in `runs/index.rst`). Figures that cross an SRAM
-rest on the SRAMs' typical-only views and are estimates.
+Release 1.2's figures come from its first build (E16) and the runs named in
+each row; release 1.1's from the clean rebuild R20 of commit 5732afe, and
+release 1.0's from R18 of ab76617 (records in `runs/index.rst`). The state
+is release 1.2's. Figures that cross an SRAM rest on the SRAMs' typical-only
+views and are estimates.
 
-| Target | Required | Release 1.1 | Run | Release 1.0 (R18) | State |
-|---|---|---|---|---|---|
-| Throughput | 48 symbols a cycle | 48.0 | S27, S28 (bench `workload`) | 48.0 | met |
-| Latency, constant | at most 18 cycles | 13, every word | S27, S28 | 13 | met |
-| Bit-exact codes against the model, polarity included | every code | 16 of 16 bench items pass at each level | S27, S28 | 16 of 16 | met |
-| Line and branch coverage | 90% | tile 100% and 100%, top 98.4% and 97.6% | S27, S28 | tile 100%, top 98.4% and 97.5% | met, in CI |
-| Mutants | 26 of 30, 14 of 20 | tile 30 and 20, top 29 and 18; the same 3 top survivors, proved unobservable | S27, S28 | same | met |
-| Core clock, setup at SS | 903 ps, 27 ps uncertainty, 5% OCV | tile +7.7 ps, top +24.5 ps | S27, S28 | +10.9, +23.3 | met |
-| Hold at FF (and SS) | 8 ps uncertainty | tile +11.6 ps, top +7.2 ps | S27, S28 | +11.6, +7.2 | met |
-| Port registers near their mean | 45.15 ps (5% of the period) | 11.1 ps | S28 | 11.2 ps | met |
-| Tile-to-tile and feeder-to-tile paths, flat | setup and hold at SS and FF | setup +261.1 ps (SS), hold +118.6 ps (FF) | F8 | +261.1, +121.0 | met |
-| Flat timing over all paths, both modes | setup and hold at SS and FF | setup +7.7 ps (SS), hold +7.2 ps (FF) | F8 | +10.9, +7.2 | met |
-| Clock insertion, flat | at most 595 ps | 450.1 ps (SS) | F8 | 436.4 ps | met |
-| Clock skew, flat | within 100 ps | 56.3 ps (SS), 45.3 ps (FF) | F8 | 42.6, 37.7 ps | met |
-| SLVT share | at most 25% of cells | top 0.2% (23 of 12,768), tile 0.04% (10 of 27,291) | C6 `check-final` | 0.2%, 0.03% | met |
-| Tile utilization, added cells counted | 58% | 57.7% of the core | S27, C6 | 57.5% | met |
-| Top utilization, added cells counted | 52% | west region 51.7%, corridor 1.1%, north strip 5.8% | C6 | 51.6% | met |
-| Channels | at most 10 um | 4.944 um, east 5.136 um | C6 | same | met |
-| Tile pin pairs aligned | within one track | 1,085 pairs at 0 tracks | C6 `check-alignment` | same | met |
-| Tile-to-tile nets routed under 15 um | every net | longest 4.968 um | C6 `check-alignment` | same | met |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.41%, top 2.21% | S27, S28 | 0.41%, 2.21% | met |
-| DRC, LVS | sign-off | no marker beyond the stock blocks' rules, LVS clean, both levels | S27, S28 | same | met |
-| Scan shift through every chain | every chain at its length | tile chains of 1,453 and 1,457, top chains 16 and 17 of 1,287 and 18 of 106, all 19 pass | C6 `scan-shift` | 1,453 and 1,453; 1,286, 1,286, 106 | met |
-| Four-state reset | no unknown control output | 3 of 3 cases pass on the patched RTL | C6 `reset-xcheck` | 3 of 3 | met |
-| ECO: release 1.0 cells moved or removed | none | none at either level | S27, S28 `frozen` | n/a | met |
-| ECO: cells added | what the patched RTL needs | tile 76, top 20 (counted below) | S27, S28 `goals` | n/a | met |
-| Sign-off of every level from one clean rebuild | SIGNOFF PASS | R20: all four configurations | S25 to S28 | R18: both | met |
+| Target | Required | Release 1.2 | Run | Release 1.1 (R20) | Release 1.0 (R18) | State |
+|---|---|---|---|---|---|---|
+| Power on the workload at TT, tile | release 1.2: at most 12.0 mW | 11.92 mW | S32 | 13.29 mW | 13.27 mW | met |
+| Power on the workload at TT, top | release 1.2: at most 120.0 mW | 121.89 mW (eight tiles at their own figure, SRAMs an estimate) | S35 | 132.8 mW | 132.6 mW | **missed**, pending |
+| Cell area, tile | reported | 3,645.8 um2 | S32 | 3,795.0 um2 | 3,783.2 um2 | reported |
+| Cell area, top's own cells | reported | 2,096.6 um2 | S35 | 2,096.6 um2 | 2,093.9 um2 | reported |
+| Throughput | 48 symbols a cycle | 48.0 | S32, S35 (bench `workload`) | 48.0 | 48.0 | met |
+| Latency, constant | at most 18 cycles | 13, every word | S32, S35 | 13 | 13 | met |
+| Bit-exact codes against the model, polarity included | every code | every bench item passes at each level | S32, S35 | same | same | met |
+| Line and branch coverage | 90% | tile 100% and 100%, top 98.5% and 97.6% | S32, S35 | tile 100%, top 98.4% and 97.6% | tile 100%, top 98.4% and 97.5% | met, in CI |
+| Mutants | 26 of 30, 14 of 20 | tile 30 and 20, top 29 and 18; the same 3 top survivors | S32, S35 | tile 30 and 20, top 29 and 18 | same | met |
+| Core clock, setup at SS | 903 ps, 27 ps uncertainty, 5% OCV | tile +5.6 ps, top +24.5 ps | S32, S35 | +7.7, +24.5 | +10.9, +23.3 | met |
+| Hold at FF (and SS) | 8 ps uncertainty | tile +10.9 ps, top +7.2 ps | S32, S35 | +11.6, +7.2 | +11.6, +7.2 | met |
+| Port registers near their mean | 45.15 ps (5% of the period) | top 11.1 ps, tile 17.3 ps | S35, S32 | 11.1 ps | 11.2 ps | met |
+| Tile-to-tile and feeder-to-tile paths, flat | setup and hold at SS and FF | setup +254.0 ps (SS), hold +120.4 ps (FF) | F9 | +261.1, +118.6 | +261.1, +121.0 | met |
+| Flat timing over all paths, both modes | setup and hold at SS and FF | setup +5.6 ps (SS), hold +7.2 ps (FF) | F9 | +7.7, +7.2 | +10.9, +7.2 | met |
+| Clock insertion, flat | at most 595 ps | 450.1 ps (SS) | F9 | 450.1 ps | 436.4 ps | met |
+| Clock skew, flat | within 100 ps | 56.3 ps (SS), 45.5 ps (FF) | F9 | 56.3, 45.3 ps | 42.6, 37.7 ps | met |
+| SLVT share | at most 25% of cells | top 0.2% (23 of 12,768), tile 0.04% (10 of 27,291) | C7 `check-final` | same | 0.2%, 0.03% | met |
+| Tile utilization | 58% | 55.5% of the core | S32, C7 | 57.7% | 57.5% | met |
+| Top utilization | 52% | west region 51.7%, corridor 1.1%, north strip 5.8% | C7 | same | 51.6% | met |
+| Channels | at most 10 um | 4.944 um, east 5.136 um | C7 | same | same | met |
+| Tile pin pairs aligned | within one track | 1,085 pairs at 0 tracks | C7 `check-alignment` | same | same | met |
+| Tile-to-tile nets routed under 15 um | every net | longest 4.968 um | C7 `check-alignment` | same | same | met |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.39%, top 2.21% | S32, S35 | 0.41%, 2.21% | 0.41%, 2.21% | met |
+| DRC, LVS | sign-off | no marker beyond the stock blocks' rules, LVS clean, both levels | S32, S35 | same | same | met |
+| Scan shift through every chain | every chain at its length | tile chains of 1,453 and 1,457, top chains 16 and 17 of 1,287 and 18 of 106, all 19 pass | C7 `scan-shift` | same | 1,453 and 1,453; 1,286, 1,286, 106 | met |
+| Four-state reset | no unknown control output | 3 of 3 cases pass on the patched RTL | C7 `reset-xcheck` | same | 3 of 3 | met |
+| ECO: cells moved, removed or added | none in release 1.2 | none at either level; 18,681 tile cells resized | S32, S35 `frozen`, `goals` | release 1.1: 0 moved, 76 and 20 added | n/a | met |
+| Sign-off of every level from one clean rebuild | SIGNOFF PASS | not run for release 1.2 | | R20: all four configurations | R18: both | open |
 
-Power on the workload at TT: tile 13.29 mW, top 132.8 mW with the eight tiles
-counted at their own run's figure (S27, S28; the SRAM share is an estimate).
-
-The ECO adds to each tile the function's 62 cells (four scan flip-flops, one
+Release 1.1's ECO adds to each tile the function's 62 cells (four scan flip-flops, one
 clock gate, the address decode and gate enable in four gates, five NOR2 gates
 in front of the new flip-flops and for the complement's enable, and 48 XOR2
 gates in front of the output registers), a buffer on each new flip-flop's scan
@@ -119,11 +139,30 @@ hand-off views (GDS, LEF, Liberty at SS, TT and FF with a 100 ps input slew
 limit, netlist, SPEF per corner, SDC, and a manifest); release 1.1's patch,
 ECO scripts and sign-off configurations; the sign-off of every level of both
 releases from one clean rebuild; and every own check on both releases.
+Release 1.2's power analysis, plan, review rows, swap ECO, sign-off
+configurations and record (S32, S35), its own checks (C7) and its hand-off
+rules.
 
 The outline is fixed: the tile is 57.456 x 116.1 um, tiles stand at
 x = 63.36 + 62.4k um, and the die is 562.752 x 122.88 um.
 
-Open: no design miss. These weaknesses and limits stand:
+Open:
+
+- Release 1.2's top power is 121.89 mW against its target of 120.0 mW (S35,
+  SIGNOFF OPEN, listed in `signoff/pending`). Eight tiles at 11.92 mW, the
+  SRAMs' fixed 22.4 mW and the top's own 4.1 mW add up to it; the top needs
+  tiles of at most 11.68 mW, which the swap did not reach with three
+  give-back methods (E9 to E16), and every logic cell swapped with timing
+  ignored would give 11.30 mW. Smaller clock leaves (an estimated -0.17 mW a
+  tile) were not tried.
+- Release 1.2's clean rebuild (one `make signoff` of all three releases from
+  an empty build, then `--release` on both release 1.2 configurations) has not
+  been run; its figures come from the first build in R20's build folder.
+- Release 1.2's tile was routed again as a whole, so its port arcs moved (up
+  to 27.4 ps of input setup at SS), its worst setup fell to +5.6 ps and its
+  FF hold to +10.9 ps; the top and the flat timing pass on the new views.
+
+These weaknesses and limits stand:
 
 - The SRAMs have typical-only views and no layout, so every figure on a path
   through an SRAM is an estimate, and the top's power may count their 10 mW
@@ -149,7 +188,9 @@ Open: no design miss. These weaknesses and limits stand:
 
 The test command is `make -j3 ci`, which `.ci/run` calls. It runs the model's
 tests; the bench, coverage and mutants at both levels of both releases through
-`signoff` (release 1.1 on the patched copy of the sources); the tile flow
+`signoff` (release 1.1 on the patched copy of the sources), and the lock and
+design checks of release 1.2's configurations, whose design files and bench
+are release 1.1's; the tile flow
 through global placement with its constraint checks in both modes; the
 floorplan and scan check of the placed tile (and one run of it that must
 fail); the early sign-off runs of the tile on its placed database and of the
@@ -163,12 +204,17 @@ machine's load was not controlled).
 views (GDS, LEF, Liberty per corner, netlists, SPEF and SDC) in
 `build/handoff/`. `make polarity` builds release 1.1 from them: the patched
 copy of the sources and its synthesis, and the ECO, GDS and views of each
-level. `make handoff-polarity` collects release 1.1's views, the same kinds as
-release 1.0's, with their manifest in `build/handoff_1_1/`. `make signoff` does all of that from a clean checkout, runs `signoff`
-on the four configurations (`dpd_tile`, `abancay_dpd`, `dpd_tile_polarity`,
-`abancay_dpd_polarity`) and the project's own checks on both releases, each as
-soon as its inputs exist, and fails if any of them fails (their exit codes are
-in `build/status/`). One run of R18 took 1 hour 35 minutes on
+level. `make recovery` builds release 1.2 from release 1.1's databases: the
+tile's swap, routing and restore stages, its GDS and views, and the top's GDS
+with the new tiles. `make handoff-polarity` and `make handoff-recovery`
+collect release 1.1's and 1.2's views, the same kinds as release 1.0's, with
+their manifests in `build/handoff_1_1/` and `build/handoff_1_2/`. `make
+signoff` does all of that from a clean checkout, runs `signoff` on the six
+configurations (`dpd_tile`, `abancay_dpd`, `dpd_tile_polarity`,
+`abancay_dpd_polarity`, `dpd_tile_recovery`, `abancay_dpd_recovery`) and the
+project's own checks on all three releases, each as soon as its inputs
+exist, and fails if any of them fails (their exit codes are in
+`build/status/`). One run of R18 took 1 hour 35 minutes on
 15 cores at `NUM_THREADS=8`; times depend on what else the machine runs.
 
 | Target | What it does |
@@ -178,6 +224,9 @@ in `build/status/`). One run of R18 took 1 hour 35 minutes on
 | `make signoff-tile`, `make signoff-top` | `signoff run` of one level, tile first |
 | `make polarity-tile`, `make polarity-top` | release 1.1: the ECO of one level on its release 1.0 database, with its GDS, views and timing report |
 | `make signoff-tile-polarity`, `make signoff-top-polarity`, `make own-checks-polarity` | the same runs for release 1.1 |
+| `make recovery-tile`, `make recovery-top` | release 1.2: the tile's swap ECO on its release 1.1 database with its GDS and views, and the top's GDS with the new tiles |
+| `make signoff-tile-recovery`, `make signoff-top-recovery`, `make own-checks-recovery` | the same runs for release 1.2 |
+| `make power-breakdown` | power by unit, cell and flavour of releases 1.1 and 1.2 from their sign-off runs |
 | `make own-checks` | floorplan and scan targets on the routed levels, tile-to-tile alignment and net length, flat timing in both modes with clock insertion and skew, scan shift and the four-state reset simulation |
 | `make mutant-proofs` | equivalence proofs of the top's three mutant survivors |
 | `make function`, `make early` | bench, coverage and mutants, and the early runs, through `signoff` (`function-polarity`, `early-polarity` for release 1.1) |
@@ -204,6 +253,7 @@ product and is never committed.
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis, floorplan, pins, grid, placement, clock trees, routing, ECO, fill, GDS and views by level |
 | `eco/polarity/` | release 1.1: the patch of the RTL, bench and model, the ECO scripts of both levels, their design files and make rules |
+| `eco/recovery/` | release 1.2: the swap, routing, restore and fill scripts of the tile, the picture script and make rules |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, plan, review table, integration notes, test scripts |
