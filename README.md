@@ -64,7 +64,7 @@ and for the `--release` runs of release 1.1 (S29, S30).
 
 | Release | Commit of its sources | Rebuild | Tile sign-off | Top sign-off | Own checks |
 |---|---|---|---|---|---|
-| 1.2, power recovery | d77c16a | not yet; first build E16 | S32 PASS (28 passed), 11.92 mW | S35 OPEN (29 passed), 121.89 mW against 120.0 | C7, all pass |
+| 1.2, power recovery | d77c16a | not yet; first build E16 | S32 PASS (28 passed), 11.92 mW; `--release` S36 PASS on the first build | S35 OPEN (29 passed), 121.89 mW against 120.0 | C7, all pass |
 | 1.1, polarity ECO | 5732afe | R20, 2 h 22 min | S27 PASS (29 passed), `--release` S29 PASS | S28 PASS (31 passed), `--release` S30 PASS | C6, all pass |
 | 1.0 | ab76617 | R18, 1 h 35 min | S15 PASS (28 passed), `--release` S19 PASS | S16 PASS (30 passed), `--release` S20 PASS | C3, all pass |
 
@@ -196,9 +196,9 @@ floorplan and scan check of the placed tile (and one run of it that must
 fail); the early sign-off runs of the tile on its placed database and of the
 top on its synthesized netlist, and of both release 1.1 levels on their
 synthesized netlists; and the equivalence proofs of the top's mutant
-survivors. From a clean clone of commit 5bd1376 with an empty home and build folder it
-passed in 11 minutes 39 seconds on 15 cores, beside a rebuild (one run; the
-machine's load was not controlled).
+survivors. From a clean clone of commit 5f013d0 with an empty home and build
+folder it passed in 9 minutes 57 seconds on 15 cores, beside a sign-off run
+(one run; the machine's load was not controlled).
 
 `make` builds both levels of release 1.0 to GDS and collects the hand-off
 views (GDS, LEF, Liberty per corner, netlists, SPEF and SDC) in
