@@ -16,13 +16,15 @@ the Abancay-DPD run table. Release 1.2, the current release, is release 1.1
 with less power (Abancay-DPD Release 1.2): logic cells of the tile take
 cheaper twins of the same function in place, and the tile is routed again on
 its placement. Its ports, pins, registers, scan chains and function are
-release 1.1's. The figure tables below come from its first build, judged by
-S32 (tile, SIGNOFF PASS) and S35 (top, SIGNOFF OPEN with its power goal
-open), and its flat timing F9, as their header names them; its clean rebuild
-has not been run yet. Release 1.1 adds the DAC polarity inversion to release
-1.0 as an ECO (Abancay-DPD Release 1.1) and is built by the clean rebuild R20
-(release 1.0: S25 and S26; release 1.1: S27 and S28). Release 1.0 was built by
-the clean rebuild R18 (S15, S16, F5). The tables of views and checks name the
+release 1.1's. The figure tables below come from its clean rebuild R21,
+judged by S41 (tile, SIGNOFF PASS) and S42 (top, SIGNOFF OPEN with its power
+goal open), and its flat timing F12, as their header names them; they equal
+those of its first build (S32, S35, F9). R21 rebuilt and signed off releases
+1.0 (S37, S39) and 1.1 (S38, S40) too. Release 1.1 adds the DAC polarity
+inversion to release 1.0 as an ECO (Abancay-DPD Release 1.1) and was first
+built by the clean rebuild R20 (release 1.0: S25 and S26; release 1.1: S27
+and S28). Release 1.0 was first built by the clean rebuild R18 (S15, S16,
+F5). The tables of views and checks name the
 runs that first read each view (S5 and S7); the runs of R18 read the same
 kinds of view, rebuilt. The open items are
 listed at the end of this page.
@@ -311,15 +313,15 @@ an arbitrary state, so assert both resets before functional use.
 Known limitations and open items
 --------------------------------
 
-Both levels of releases 1.0 and 1.1 are signed off in the clean rebuild R20
-(release 1.0: S25 and S26; release 1.1: S27 and S28), and every own check
-passes on both releases (C5, C6), flat timing over all paths in both modes at
-SS and FF included (F7, F8).
+Both levels of releases 1.0 and 1.1 are signed off in the clean rebuild R21
+(release 1.0: S37 and S39; release 1.1: S38 and S40), as they were in R20,
+and every own check passes on all three releases (C8, C9, C10), flat timing
+over all paths in both modes at SS and FF included (F10, F11, F12).
 
-Release 1.2 is not signed off at the top. Its tile passes (S32, 11.92 mW
-against 12.0 mW), but the top takes 121.89 mW against 120.0 mW (S35), which
-``signoff/pending`` lists with its cause, and its clean rebuild has not been
-run. Every other check of S35 and every own check (C7) passes.
+Release 1.2 is not signed off at the top. Its tile passes in R21 (S41,
+11.92 mW against 12.0 mW, and ``--release`` S44), but the top takes
+121.89 mW against 120.0 mW (S42), which ``signoff/pending`` lists with its
+cause. Every other check of S42 and every own check (C10) passes.
 
 ``make handoff-polarity`` and ``make handoff-recovery`` collect release 1.1's
 and release 1.2's views in ``build/handoff_1_1/`` and ``build/handoff_1_2/``,

@@ -30,11 +30,11 @@ name gives, a logic cell to the unit of the first register downstream, and a
 buffer or inverter that a register drives through buffers only to that
 register's broadcast net.
 
-=================================  ============  ========  ==========  =========
-Tile, release 1.1 (S27)            Internal      Switching  Leakage    Total
-=================================  ============  ========  ==========  =========
-Sign-off groups                    7.02 mW       6.23 mW   0.031 mW    13.29 mW
-=================================  ============  ========  ==========  =========
+=================================  ============  =========  ==========  =========
+Tile, release 1.1 (S27)            Internal      Switching  Leakage     Total
+=================================  ============  =========  ==========  =========
+Sign-off groups                    7.02 mW       6.23 mW    0.031 mW    13.29 mW
+=================================  ============  =========  ==========  =========
 
 ========================================  =======  ========  =======
 Tile unit (S27)                           Cells    mW        Share

@@ -17,12 +17,18 @@ are the release 1.1 sources and ``eco/recovery``:
 ==========================================  ============================================================
 File                                        Contents
 ==========================================  ============================================================
-``eco/recovery/swap.tcl``                   The ladder of cheaper twins, the swap and the give-back
-                                            along failing paths, the hold and limit repairs
-``eco/recovery/route.tcl``                  Timing lines and the incremental routing of resized cells
-``eco/recovery/tile.tcl``, ``top.tcl``      The ECO of each level on its release 1.1 ``final.odb``
+``eco/recovery/swap.tcl``                   Each master's one cheaper twin, the swap, the give-back
+                                            along failing paths, the hold and limit restores
+``eco/recovery/route.tcl``                  Timing lines, the whole tile's routing and the incremental
+                                            routing of restored cells
+``eco/recovery/tile.tcl``                   Swap stage: three passes on release 1.1's ``final.odb``
+``eco/recovery/tile_route.tcl``             Route stage: the whole tile routed again, the restores
+                                            chosen on the new wires
+``eco/recovery/tile_limits.tcl``            The drivers of pins over 300 ps of slew, added to the
+                                            restores
+``eco/recovery/tile_restore.tcl``           Restore stage: the restores made and their nets routed
 ``eco/recovery/final.tcl``                  Fill with plain fillers and the final database
-``eco/recovery/picture.py``                 The pictures of the swapped cells
+``eco/recovery/picture.py``                 The picture of the resized cells
 ``eco/recovery/recovery.mk``                The make rules, included by the ``Makefile``
 ``eco/recovery/handoff.mk``                 The release 1.2 hand-off rules
 ``signoff/*_recovery.toml``                 The sign-off configurations of both levels
@@ -31,23 +37,30 @@ File                                        Contents
 
 Each configuration includes its level's locked limits unchanged and uses the
 release 1.1 design files, so the bench, coverage and mutants are those of
-release 1.1. Its ``[frozen]`` table starts from the release 1.1 database and
-keeps ports, logic (only sizes may differ), the clock tree, placement, pins,
-pin order and outline. Its goals are the power target and no added, removed
-or moved cell.
+release 1.1. Its ``[frozen]`` table starts from the release 1.1 database
+(the tile's ``final.odb``, the top's DEF) and keeps ports, logic or netlist
+(only sizes may differ), the clock tree, placement, pins and pin order, and
+the tile's outline. Its goals are the power target and no added, removed or
+moved cell.
 
-In the tile, every logic cell with at least 15 ps of setup slack at SS first
-takes its cheapest twin, and cells then step back up along every path under
-10 ps. A cell whose drive changed has its nets routed again, and the routed
-tile is timed again on its new extraction. The top's own cells take RVT
-twins of the same drive only, so no wire of the top changes. The clock tree,
-the clock gates, the hold cells and every cell between a port or a macro pin
-and its first register keep their masters at both levels.
+In the tile, every logic cell with at least 15 ps of setup slack at SS
+takes its one cheaper twin: the smaller drive in RVT where the kit has one,
+else the same drive in RVT, never wider. Cells are then restored along every
+path under 10 ps, the launching register first, and hold is restored at
+the capturing register; the restored cells are offered again in two more
+passes. The tile is then routed again as a whole on
+its unchanged placement, the restores that the new wires need are chosen and
+made, with the drivers of any pin over 300 ps of slew, and their nets are
+routed again. The clock tree, the clock gates, the hold cells and every cell
+between a port and its first register keep their masters. The top's own
+cells keep theirs too: their RVT twins save 0.07 mW on the workload and cost
+1.4 ps of the top's worst hold (E13). The top's database is release 1.1's;
+its GDS, views and parasitics take the release 1.2 tiles.
 
-The GDS of each level changes in its base layers (threshold implants and the
-resized cells), and the tile's GDS also in the metal of its rerouted nets.
-The chip must take both new GDS files, and the tile's Liberty views of
-release 1.2.
+The tile's GDS changes in its base layers (threshold implants and the
+resized cells) and in the metal of its signal nets, which were routed again.
+The top's GDS changes only in the tiles it holds. The chip must take both new
+GDS files and the Liberty views of release 1.2.
 
 Scan chains are unchanged: no register is added, removed or rewired, so the
 release 1.1 scan patterns apply.
@@ -61,7 +74,9 @@ README and an empty ``build/`` folder:
 1. Run ``make signoff``. It builds releases 1.0 and 1.1 as before, applies
    the recovery to both levels, signs off all six configurations and runs the
    own checks on all three releases. It fails if any of them fails, and
-   ``build/status`` holds each one's exit code.
+   ``build/status`` holds each one's exit code. The top's SIGNOFF OPEN,
+   whose open item ``signoff/pending`` lists, exits with 0 (S42 in R21), so
+   read the verdict lines, not only the exit code.
 2. Run ``signoff run signoff/dpd_tile_recovery.toml --release --out DIR`` and
    ``signoff run signoff/abancay_dpd_recovery.toml --release --out DIR2``.
 
@@ -72,30 +87,35 @@ manifest.
 Results
 -------
 
-The figures come from release 1.2's first build (E16) of commit d77c16a,
-on the build of R20, judged with ``--record``. The clean rebuild that decides
-the release has not been run yet.
+The figures come from the clean rebuild R21 of commit 3bdb894 (``make
+signoff`` from an empty build folder and an empty home, 2 h 56 min, exit 0),
+judged by S41 (tile) and S42 (top), the flat timing F12, the own checks C10
+and the ``--release`` runs S44 (tile) and S45 (top). Every figure of S41
+and S42 equals that of the first build (E16, judged by S32 and S35 with
+``--record``), compared figure by figure.
 
 ==========================================  ==================  ==========================================
 Figure                                      Required            Release 1.2 (release 1.1)
 ==========================================  ==================  ==========================================
-Tile power on the workload at TT            at most 12.0 mW     11.92 mW, S32 (13.29 mW)
-Top power on the workload at TT             at most 120.0 mW    121.89 mW, S35 (132.83 mW): missed
+Tile power on the workload at TT            at most 12.0 mW     11.92 mW, S41 (13.29 mW)
+Top power on the workload at TT             at most 120.0 mW    121.89 mW, S42 (132.83 mW): missed
 Tile cell area                              reported            3,645.8 um2 (3,795.0 um2)
 Top's own cell area                         reported            2,096.6 um2 (2,096.6 um2)
-Tile sign-off                               SIGNOFF PASS        SIGNOFF PASS, S32, 28 passed
-Top sign-off                                SIGNOFF PASS        SIGNOFF OPEN, S35, power goal open
+Tile sign-off                               SIGNOFF PASS        SIGNOFF PASS, S41, 29 passed
+Top sign-off                                SIGNOFF PASS        SIGNOFF OPEN, S42, power goal open
+Tile ``--release``                          SIGNOFF PASS        SIGNOFF PASS, S44, 29 passed
+Top ``--release``                           SIGNOFF PASS        SIGNOFF FAIL, S45, power goal only
 Cells moved, removed or added               none                none at either level
 Tile cells resized                                              18,681 (7,286 in drive, 11,395 in flavour)
 Setup at SS, tile and top                   at least 0 ps       +5.6 ps, +24.5 ps (+7.7, +24.5)
 Hold at FF, tile and top                    at least 0 ps       +10.9 ps, +7.2 ps (+11.6, +7.2)
 Port registers near their mean, top         45.15 ps            11.1 ps (11.1 ps)
-Flat timing, tile-to-tile paths             setup and hold met  +254.0 ps SS, +120.4 ps FF, F9
-Flat timing, all paths, both modes          setup and hold met  +5.6 ps SS, +7.2 ps FF, F9
-Clock insertion and skew, flat, SS          595 ps, 100 ps      450.1 ps, 56.3 ps, F9 (450.1, 56.3)
+Flat timing, tile-to-tile paths             setup and hold met  +254.0 ps SS, +120.4 ps FF, F12
+Flat timing, all paths, both modes          setup and hold met  +5.6 ps SS, +7.2 ps FF, F12
+Clock insertion and skew, flat, SS          595 ps, 100 ps      450.1 ps, 56.3 ps, F12 (450.1, 56.3)
 Tile utilization                            58%                 55.5% (57.7%)
 Static IR drop, tile and top                0.5% and 2.5%       0.39%, 2.21% (0.41%, 2.21%)
-Own checks                                  all pass            all pass, C7
+Own checks                                  all pass            all pass, C10
 ==========================================  ==================  ==========================================
 
 The tile's saving is 1.37 mW (10.3%), nearly all in the lanes, and its

@@ -26,16 +26,19 @@ The top's own cells keep their masters, since their swap saves 0.07 mW
 and the method are in the power recovery plan (`doc/power_recovery.rst`),
 and the release note is `doc/release_1_2.rst`.
 
-Release 1.2's figures come from its first build in the build of R20
-(E16, then `make recovery-top`), judged by S32 (tile) and S35 (top) with
-`--record`, F9 and C7, on the sources of commit d77c16a. The clean rebuild
-that decides release 1.2, one `make signoff` of all three releases from an
-empty build, has not been run yet.
+Release 1.2's figures come from the clean rebuild R21 of commit 3bdb894:
+one `make signoff NUM_THREADS=8` of all three releases from an empty build
+folder and an empty home, which took 2 h 56 min and ended with exit 0. It
+judged release 1.2 by S41 (tile) and S42 (top), F12 (flat timing) and C10
+(own checks), and the `--release` runs S44 (tile) and S45 (top) followed.
+Every figure of S41 and S42 equals that of the first build (E16, judged by
+S32 and S35 with `--record`). The design files and scripts of 3bdb894 are
+those of d77c16a.
 
 | Level | Power at TT, release 1.1 | Release 1.2 | Target | Cell area, 1.1 | 1.2 | Sign-off |
 |---|---|---|---|---|---|---|
-| Tile | 13.29 mW (S27) | 11.92 mW, -10.3% (S32) | at most 12.0 mW, met | 3,795.0 um2 | 3,645.8 um2 (S32) | S32 SIGNOFF PASS, 28 passed |
-| Top | 132.8 mW (S28) | 121.89 mW, -8.2% (S35) | at most 120.0 mW, **missed** | 2,096.6 um2 own | 2,096.6 um2 own (S35) | S35 SIGNOFF OPEN (29 passed; power goal open) |
+| Tile | 13.29 mW (S27) | 11.92 mW, -10.3% (S41) | at most 12.0 mW, met | 3,795.0 um2 | 3,645.8 um2 (S41) | S41 SIGNOFF PASS, 29 passed; `--release` S44 PASS |
+| Top | 132.8 mW (S28) | 121.89 mW, -8.2% (S42) | at most 120.0 mW, **missed** | 2,096.6 um2 own | 2,096.6 um2 own (S42) | S42 SIGNOFF OPEN (30 passed; power goal open); `--release` S45 FAIL on the power goal alone |
 
 The top counts each tile at the tile's own run's figure, so eight tiles at
 11.92 mW give 95.4 mW, the four SRAMs a fixed 22.4 mW and the top's own
@@ -46,8 +49,8 @@ cell swapped with timing ignored would give 11.30 mW). The miss stands in
 not PASS, and release 1.2 is not signed off at the top. Every other release
 1.1 target holds on release 1.2: tile setup +5.6 ps and hold +10.9 ps, flat
 timing over all paths +5.6 ps (SS) and +7.2 ps (FF), tile-to-tile hops
-+254.0 and +120.4 ps, flat insertion 450.1 ps and skew 56.3 ps, and every
-scan chain, reset case and floorplan target (C7).
++254.0 and +120.4 ps, flat insertion 450.1 ps and skew 56.3 ps (F12), and
+every scan chain, reset case and floorplan target (C10).
 
 ## Release 1.1
 
@@ -58,13 +61,15 @@ between the DAC and the modulator is corrected inside the block. It is an ECO
 on the routed and signed-off databases of release 1.0. Its sources are those
 of commit 5732afe, rebuilt in one piece by R20 (`make signoff`, exit 0), with
 SIGNOFF PASS for all four configurations of releases 1.0 and 1.1 (S25 to S28)
-and for the `--release` runs of release 1.1 (S29, S30).
+and for the `--release` runs of release 1.1 (S29, S30). R21 rebuilt releases
+1.0 and 1.1 again beside release 1.2 with the same figures and SIGNOFF PASS
+(S37 to S40).
 
 ## Releases
 
 | Release | Commit of its sources | Rebuild | Tile sign-off | Top sign-off | Own checks |
 |---|---|---|---|---|---|
-| 1.2, power recovery | d77c16a | not yet; first build E16 | S32 PASS (28 passed), 11.92 mW; `--release` S36 PASS on the first build | S35 OPEN (29 passed), 121.89 mW against 120.0 | C7, all pass |
+| 1.2, power recovery | d77c16a (rebuilt at 3bdb894) | R21, 2 h 56 min | S41 PASS (29 passed), 11.92 mW; `--release` S44 PASS | S42 OPEN (30 passed), 121.89 mW against 120.0; `--release` S45 FAIL on the power goal alone | C10, all pass |
 | 1.1, polarity ECO | 5732afe | R20, 2 h 22 min | S27 PASS (29 passed), `--release` S29 PASS | S28 PASS (31 passed), `--release` S30 PASS | C6, all pass |
 | 1.0 | ab76617 | R18, 1 h 35 min | S15 PASS (28 passed), `--release` S19 PASS | S16 PASS (30 passed), `--release` S20 PASS | C3, all pass |
 
@@ -73,42 +78,42 @@ S20, F5, C3) and in its release note (`doc/release.rst`).
 
 ## Targets and results
 
-Release 1.2's figures come from its first build (E16) and the runs named in
-each row; release 1.1's from the clean rebuild R20 of commit 5732afe, and
-release 1.0's from R18 of ab76617 (records in `runs/index.rst`). The state
-is release 1.2's. Figures that cross an SRAM rest on the SRAMs' typical-only
-views and are estimates.
+Release 1.2's figures come from the clean rebuild R21 of commit 3bdb894 and
+the runs named in each row; release 1.1's from the clean rebuild R20 of
+commit 5732afe (R21 repeats them), and release 1.0's from R18 of ab76617
+(records in `runs/index.rst`). The state is release 1.2's. Figures that
+cross an SRAM rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Required | Release 1.2 | Run | Release 1.1 (R20) | Release 1.0 (R18) | State |
 |---|---|---|---|---|---|---|
-| Power on the workload at TT, tile | release 1.2: at most 12.0 mW | 11.92 mW | S32 | 13.29 mW | 13.27 mW | met |
-| Power on the workload at TT, top | release 1.2: at most 120.0 mW | 121.89 mW (eight tiles at their own figure, SRAMs an estimate) | S35 | 132.8 mW | 132.6 mW | **missed**, pending |
-| Cell area, tile | reported | 3,645.8 um2 | S32 | 3,795.0 um2 | 3,783.2 um2 | reported |
-| Cell area, top's own cells | reported | 2,096.6 um2 | S35 | 2,096.6 um2 | 2,093.9 um2 | reported |
-| Throughput | 48 symbols a cycle | 48.0 | S32, S35 (bench `workload`) | 48.0 | 48.0 | met |
-| Latency, constant | at most 18 cycles | 13, every word | S32, S35 | 13 | 13 | met |
-| Bit-exact codes against the model, polarity included | every code | every bench item passes at each level | S32, S35 | same | same | met |
-| Line and branch coverage | 90% | tile 100% and 100%, top 98.5% and 97.6% | S32, S35 | tile 100%, top 98.4% and 97.6% | tile 100%, top 98.4% and 97.5% | met, in CI |
-| Mutants | 26 of 30, 14 of 20 | tile 30 and 20, top 29 and 18; the same 3 top survivors | S32, S35 | tile 30 and 20, top 29 and 18 | same | met |
-| Core clock, setup at SS | 903 ps, 27 ps uncertainty, 5% OCV | tile +5.6 ps, top +24.5 ps | S32, S35 | +7.7, +24.5 | +10.9, +23.3 | met |
-| Hold at FF (and SS) | 8 ps uncertainty | tile +10.9 ps, top +7.2 ps | S32, S35 | +11.6, +7.2 | +11.6, +7.2 | met |
-| Port registers near their mean | 45.15 ps (5% of the period) | top 11.1 ps, tile 17.3 ps | S35, S32 | 11.1 ps | 11.2 ps | met |
-| Tile-to-tile and feeder-to-tile paths, flat | setup and hold at SS and FF | setup +254.0 ps (SS), hold +120.4 ps (FF) | F9 | +261.1, +118.6 | +261.1, +121.0 | met |
-| Flat timing over all paths, both modes | setup and hold at SS and FF | setup +5.6 ps (SS), hold +7.2 ps (FF) | F9 | +7.7, +7.2 | +10.9, +7.2 | met |
-| Clock insertion, flat | at most 595 ps | 450.1 ps (SS) | F9 | 450.1 ps | 436.4 ps | met |
-| Clock skew, flat | within 100 ps | 56.3 ps (SS), 45.5 ps (FF) | F9 | 56.3, 45.3 ps | 42.6, 37.7 ps | met |
-| SLVT share | at most 25% of cells | top 0.2% (23 of 12,768), tile 0.04% (10 of 27,291) | C7 `check-final` | same | 0.2%, 0.03% | met |
-| Tile utilization | 58% | 55.5% of the core | S32, C7 | 57.7% | 57.5% | met |
-| Top utilization | 52% | west region 51.7%, corridor 1.1%, north strip 5.8% | C7 | same | 51.6% | met |
-| Channels | at most 10 um | 4.944 um, east 5.136 um | C7 | same | same | met |
-| Tile pin pairs aligned | within one track | 1,085 pairs at 0 tracks | C7 `check-alignment` | same | same | met |
-| Tile-to-tile nets routed under 15 um | every net | longest 4.968 um | C7 `check-alignment` | same | same | met |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.39%, top 2.21% | S32, S35 | 0.41%, 2.21% | 0.41%, 2.21% | met |
-| DRC, LVS | sign-off | no marker beyond the stock blocks' rules, LVS clean, both levels | S32, S35 | same | same | met |
-| Scan shift through every chain | every chain at its length | tile chains of 1,453 and 1,457, top chains 16 and 17 of 1,287 and 18 of 106, all 19 pass | C7 `scan-shift` | same | 1,453 and 1,453; 1,286, 1,286, 106 | met |
-| Four-state reset | no unknown control output | 3 of 3 cases pass on the patched RTL | C7 `reset-xcheck` | same | 3 of 3 | met |
-| ECO: cells moved, removed or added | none in release 1.2 | none at either level; 18,681 tile cells resized | S32, S35 `frozen`, `goals` | release 1.1: 0 moved, 76 and 20 added | n/a | met |
-| Sign-off of every level from one clean rebuild | SIGNOFF PASS | not run for release 1.2 | | R20: all four configurations | R18: both | open |
+| Power on the workload at TT, tile | release 1.2: at most 12.0 mW | 11.92 mW | S41 | 13.29 mW | 13.27 mW | met |
+| Power on the workload at TT, top | release 1.2: at most 120.0 mW | 121.89 mW (eight tiles at their own figure, SRAMs an estimate) | S42 | 132.8 mW | 132.6 mW | **missed**, pending |
+| Cell area, tile | reported | 3,645.8 um2 | S41 | 3,795.0 um2 | 3,783.2 um2 | reported |
+| Cell area, top's own cells | reported | 2,096.6 um2 | S42 | 2,096.6 um2 | 2,093.9 um2 | reported |
+| Throughput | 48 symbols a cycle | 48.0 | S41, S42 (bench `workload`) | 48.0 | 48.0 | met |
+| Latency, constant | at most 18 cycles | 13, every word | S41, S42 | 13 | 13 | met |
+| Bit-exact codes against the model, polarity included | every code | every bench item passes at each level | S41, S42 | same | same | met |
+| Line and branch coverage | 90% | tile 100% and 100%, top 98.5% and 97.6% | S41, S42 | tile 100%, top 98.4% and 97.6% | tile 100%, top 98.4% and 97.5% | met, in CI |
+| Mutants | 26 of 30, 14 of 20 | tile 30 and 20, top 29 and 18; the same 3 top survivors | S41, S42 | tile 30 and 20, top 29 and 18 | same | met |
+| Core clock, setup at SS | 903 ps, 27 ps uncertainty, 5% OCV | tile +5.6 ps, top +24.5 ps | S41, S42 | +7.7, +24.5 | +10.9, +23.3 | met |
+| Hold at FF (and SS) | 8 ps uncertainty | tile +10.9 ps, top +7.2 ps | S41, S42 | +11.6, +7.2 | +11.6, +7.2 | met |
+| Port registers near their mean | 45.15 ps (5% of the period) | top 11.1 ps, tile 17.3 ps | S42, S41 | 11.1 ps | 11.2 ps | met |
+| Tile-to-tile and feeder-to-tile paths, flat | setup and hold at SS and FF | setup +254.0 ps (SS), hold +120.4 ps (FF) | F12 | +261.1, +118.6 | +261.1, +121.0 | met |
+| Flat timing over all paths, both modes | setup and hold at SS and FF | setup +5.6 ps (SS), hold +7.2 ps (FF) | F12 | +7.7, +7.2 | +10.9, +7.2 | met |
+| Clock insertion, flat | at most 595 ps | 450.1 ps (SS) | F12 | 450.1 ps | 436.4 ps | met |
+| Clock skew, flat | within 100 ps | 56.3 ps (SS), 45.5 ps (FF) | F12 | 56.3, 45.3 ps | 42.6, 37.7 ps | met |
+| SLVT share | at most 25% of cells | top 0.2% (23 of 12,768), tile 0.04% (10 of 27,291) | C10 `check-final` | same | 0.2%, 0.03% | met |
+| Tile utilization | 58% | 55.5% of the core | S41, C10 | 57.7% | 57.5% | met |
+| Top utilization | 52% | west region 51.7%, corridor 1.1%, north strip 5.8% | C10 | same | 51.6% | met |
+| Channels | at most 10 um | 4.944 um, east 5.136 um | C10 | same | same | met |
+| Tile pin pairs aligned | within one track | 1,085 pairs at 0 tracks | C10 `check-alignment` | same | same | met |
+| Tile-to-tile nets routed under 15 um | every net | longest 4.968 um | C10 `check-alignment` | same | same | met |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.39%, top 2.21% | S41, S42 | 0.41%, 2.21% | 0.41%, 2.21% | met |
+| DRC, LVS | sign-off | no marker beyond the stock blocks' rules, LVS clean, both levels | S41, S42 | same | same | met |
+| Scan shift through every chain | every chain at its length | tile chains of 1,453 and 1,457, top chains 16 and 17 of 1,287 and 18 of 106, all 19 pass | C10 `scan-shift` | same | 1,453 and 1,453; 1,286, 1,286, 106 | met |
+| Four-state reset | no unknown control output | 3 of 3 cases pass on the patched RTL | C10 `reset-xcheck` | same | 3 of 3 | met |
+| ECO: cells moved, removed or added | none in release 1.2 | none at either level; 18,681 tile cells resized | S41, S42 `frozen`, `goals` | release 1.1: 0 moved, 76 and 20 added | n/a | met |
+| Sign-off of every level from one clean rebuild | SIGNOFF PASS | R21: tile SIGNOFF PASS (S41, `--release` S44), top SIGNOFF OPEN on its power goal (S42, `--release` S45 FAIL on the power goal alone) | R21 | R20 and R21: all four configurations | R18, R21: both | tile met; top open (power) |
 
 Release 1.1's ECO adds to each tile the function's 62 cells (four scan flip-flops, one
 clock gate, the address decode and gate enable in four gates, five NOR2 gates
@@ -140,8 +145,11 @@ limit, netlist, SPEF per corner, SDC, and a manifest); release 1.1's patch,
 ECO scripts and sign-off configurations; the sign-off of every level of both
 releases from one clean rebuild; and every own check on both releases.
 Release 1.2's power analysis, plan, review rows, swap ECO, sign-off
-configurations and record (S32, S35), its own checks (C7) and its hand-off
-rules.
+configurations and record (S32, S35), and its clean rebuild R21 with all
+three releases: the six sign-off runs (S37 to S42, every verdict PASS but
+the release 1.2 top's OPEN on power), the own checks of every release (C8
+to C10), the flat timing (F10 to F12), the hand-offs, and the tile's
+`--release` run (S44, SIGNOFF PASS).
 
 The outline is fixed: the tile is 57.456 x 116.1 um, tiles stand at
 x = 63.36 + 62.4k um, and the die is 562.752 x 122.88 um.
@@ -154,10 +162,16 @@ Open:
   tiles of at most 11.68 mW, which the swap did not reach with three
   give-back methods (E9 to E16), and every logic cell swapped with timing
   ignored would give 11.30 mW. Smaller clock leaves (an estimated -0.17 mW a
-  tile) were not tried.
-- Release 1.2's clean rebuild (one `make signoff` of all three releases from
-  an empty build, then `--release` on both release 1.2 configurations) has not
-  been run; its figures come from the first build in R20's build folder.
+  tile) were not tried. The clean rebuild R21 gave the same 121.89 mW (S42),
+  and the top's `--release` run S45 gave SIGNOFF FAIL
+  on that goal alone (30 passed), since a release run takes no open item.
+- R21's clone stood where the locked copies were not at hand, so the lock
+  check of its first three sign-off runs (S37 to S39, releases 1.0 and 1.1)
+  compared nothing; it was run alone on the same clone afterwards (S43) and
+  passed. The other three runs compared the lock.
+- `make signoff` ends with exit 0 while release 1.2's top is SIGNOFF OPEN,
+  because the sign-off command exits 0 on an open item that the pending list
+  names; the verdict lines in `build/signoff/*/` say which runs are PASS.
 - Release 1.2's tile was routed again as a whole, so its port arcs moved (up
   to 27.4 ps of input setup at SS), its worst setup fell to +5.6 ps and its
   FF hold to +10.9 ps; the top and the flat timing pass on the new views.
