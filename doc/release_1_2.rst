@@ -139,9 +139,13 @@ Step                                            Outcome
 A ladder of three twins a cell (E10, E11)       12.34 to 12.45 mW against 12.03 mW for one twin
 The top's own cells in RVT (E13)                -0.07 mW, and 1.4 ps off the top's worst hold
 Routing only the resized cells' nets (E14)      the router broke untouched nets and crashed
-The clock leaves, gates and trunk in RVT        -0.06 mW estimated, not tried on the layout
-Smaller clock leaves (BUFx4 for BUFx8)          -0.17 mW estimated, not tried: insertion and
-                                                skew would move
+Smaller clock leaves, then the clock gates and  What-if on S41's TT session (E17), not built:
+trunk in RVT (E17)                              11.72 mW with 89 of 93 leaves at BUFx4 within
+                                                50 ps of clock-pin slew (all at BUFx4: 63.5 ps,
+                                                over the 60 ps limit), 11.69 mW with the gates
+                                                and trunk in RVT; the tile's clock arrives 21
+                                                to 28 ps later at TT. Eight such tiles give a
+                                                top of about 120.07 mW, still over 120.0
 ==============================================  ==============================================
 
 Known limitations

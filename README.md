@@ -161,8 +161,12 @@ Open:
   SRAMs' fixed 22.4 mW and the top's own 4.1 mW add up to it; the top needs
   tiles of at most 11.68 mW, which the swap did not reach with three
   give-back methods (E9 to E16), and every logic cell swapped with timing
-  ignored would give 11.30 mW. Smaller clock leaves (an estimated -0.17 mW a
-  tile) were not tried. The clean rebuild R21 gave the same 121.89 mW (S42),
+  ignored would give 11.30 mW. A what-if on S41's session (E17, cells
+  replaced in the timer only, not built) puts the last lever at 11.69 mW a
+  tile: 89 of 93 clock leaves at BUFx4 within 50 ps of clock-pin slew, and
+  the clock gates and trunk in RVT, for 21 to 28 ps later clock arrival in
+  the tile. Eight such tiles would give about 120.07 mW, still over the
+  target, so it was not built. The clean rebuild R21 gave the same 121.89 mW (S42),
   and the top's `--release` run S45 gave SIGNOFF FAIL
   on that goal alone (30 passed), since a release run takes no open item.
 - R21's clone stood where the locked copies were not at hand, so the lock
