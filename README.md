@@ -156,8 +156,8 @@ x = 63.36 + 62.4k um, and the die is 562.752 x 122.88 um.
 
 Open:
 
-- Release 1.2's top power is 121.89 mW against its target of 120.0 mW (S35,
-  SIGNOFF OPEN, listed in `signoff/pending`). Eight tiles at 11.92 mW, the
+- Release 1.2's top power is 121.89 mW against its target of 120.0 mW (S42
+  in R21, SIGNOFF OPEN, listed in `signoff/pending`). Eight tiles at 11.92 mW, the
   SRAMs' fixed 22.4 mW and the top's own 4.1 mW add up to it; the top needs
   tiles of at most 11.68 mW, which the swap did not reach with three
   give-back methods (E9 to E16), and every logic cell swapped with timing
@@ -166,9 +166,9 @@ Open:
   tile: 89 of 93 clock leaves at BUFx4 within 50 ps of clock-pin slew, and
   the clock gates and trunk in RVT, for 21 to 28 ps later clock arrival in
   the tile. Eight such tiles would give about 120.07 mW, still over the
-  target, so it was not built. The clean rebuild R21 gave the same 121.89 mW (S42),
-  and the top's `--release` run S45 gave SIGNOFF FAIL
-  on that goal alone (30 passed), since a release run takes no open item.
+  target, so it was not built. The top's `--release` run S45 gave SIGNOFF
+  FAIL on that goal alone (30 passed), since a release run takes no open
+  item.
 - R21's clone stood where the locked copies were not at hand, so the lock
   check of its first three sign-off runs (S37 to S39, releases 1.0 and 1.1)
   compared nothing; it was run alone on the same clone afterwards (S43) and
