@@ -214,9 +214,9 @@ floorplan and scan check of the placed tile (and one run of it that must
 fail); the early sign-off runs of the tile on its placed database and of the
 top on its synthesized netlist, and of both release 1.1 levels on their
 synthesized netlists; and the equivalence proofs of the top's mutant
-survivors. From a clean clone of commit 5f013d0 with an empty home and build
-folder it passed in 9 minutes 57 seconds on 15 cores, beside a sign-off run
-(one run; the machine's load was not controlled).
+survivors. From a clean clone of commit 6488577 with an empty home and build
+folder it passed in 10 minutes 18 seconds on 15 cores, with no other run on
+the machine (one run).
 
 `make` builds both levels of release 1.0 to GDS and collects the hand-off
 views (GDS, LEF, Liberty per corner, netlists, SPEF and SDC) in
@@ -232,8 +232,12 @@ configurations (`dpd_tile`, `abancay_dpd`, `dpd_tile_polarity`,
 `abancay_dpd_polarity`, `dpd_tile_recovery`, `abancay_dpd_recovery`) and the
 project's own checks on all three releases, each as soon as its inputs
 exist, and fails if any of them fails (their exit codes are in
-`build/status/`). One run of R18 took 1 hour 35 minutes on
-15 cores at `NUM_THREADS=8`; times depend on what else the machine runs.
+`build/status/`). A sign-off verdict of OPEN, whose open item the pending
+list names, exits with 0, so read the verdict lines too. R21, the run of all
+three releases, took 2 hours 56 minutes on 15 cores at `NUM_THREADS=8`
+(R18, release 1.0 alone, 1 hour 35 minutes); times depend on what else the
+machine runs. `scripts/clock_whatif.sh` replays a tile sign-off run's TT
+session with smaller clock leaves and RVT clock cells (E17).
 
 | Target | What it does |
 |---|---|
