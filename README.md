@@ -276,7 +276,7 @@ product and is never committed.
 | `flow/` | synthesis, floorplan, pins, grid, placement, clock trees, routing, ECO, fill, GDS and views by level |
 | `eco/polarity/` | release 1.1: the patch of the RTL, bench and model, the ECO scripts of both levels, their design files and make rules |
 | `eco/recovery/` | release 1.2: the swap, routing, restore and fill scripts of the tile, the picture script and make rules |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the power breakdown, the integration tables and the clock what-if (E17) |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, plan, review table, integration notes, test scripts |
 | `runs/` | run table, records, report excerpts, layout pictures and the sign-off record |
