@@ -10,6 +10,7 @@ include flow/tile/tile.mk
 include flow/top/top.mk
 include eco/polarity/polarity.mk
 include eco/recovery/recovery.mk
+include eco/lowpower/lowpower.mk
 
 SIGNOFF ?= signoff
 CHECK_FLOORPLAN = $(OPENROAD) -python -no_init -no_splash scripts/check_floorplan.py
@@ -47,6 +48,13 @@ function-recovery: polarity-src
 	$(SIGNOFF) run signoff/dpd_tile_recovery.toml --only lock,design --out build/ci/dpd_tile_recovery.function
 	$(SIGNOFF) run signoff/abancay_dpd_recovery.toml --only lock,design --out build/ci/abancay_dpd_recovery.function
 
+# Release 1.3 has its own lane RTL, so its bench, coverage and mutants run
+# on the copy with both patches.
+.PHONY: function-lowpower
+function-lowpower: lowpower-src
+	$(SIGNOFF) run signoff/dpd_tile_lowpower.toml --only lock,design,bench,coverage,mutants --out build/ci/dpd_tile_lowpower.function
+	$(SIGNOFF) run signoff/abancay_dpd_lowpower.toml --only lock,design,bench,coverage,mutants --out build/ci/abancay_dpd_lowpower.function
+
 # Constraints and taps of both levels before routing. CI places the tile
 # alone, so the top is judged on its synthesized netlist.
 .PHONY: early
@@ -60,6 +68,13 @@ early: $(TILE)/3_1_gpl.odb $(TOP_BUILD)/synth.v
 early-polarity: $(POL_TILE)/synth.v $(POL_TOP)/synth.v
 	$(SIGNOFF) run signoff/dpd_tile_polarity.toml --early $(POL_TILE)/synth.v --out build/ci/dpd_tile_polarity.early
 	$(SIGNOFF) run signoff/abancay_dpd_polarity.toml --early $(POL_TOP)/synth.v --out build/ci/abancay_dpd_polarity.early
+
+# Release 1.3's tile is judged on its synthesized netlist, and its top,
+# whose netlist is release 1.1's, on that netlist.
+.PHONY: early-lowpower
+early-lowpower: $(LP_TILE)/synth.v $(POL_TOP)/synth.v
+	$(SIGNOFF) run signoff/dpd_tile_lowpower.toml --early $(LP_TILE)/synth.v --out build/ci/dpd_tile_lowpower.early
+	$(SIGNOFF) run signoff/abancay_dpd_lowpower.toml --early $(POL_TOP)/synth.v --out build/ci/abancay_dpd_lowpower.early
 
 # floorplan and scan targets of the placed tile, and one run that must fail
 .PHONY: check-floorplan
@@ -80,7 +95,7 @@ mutant-proofs:
 	done
 
 .PHONY: ci
-ci: model-test function function-polarity function-recovery mutant-proofs ci-tile check-floorplan early early-polarity
+ci: model-test function function-polarity function-recovery function-lowpower mutant-proofs ci-tile check-floorplan early early-polarity early-lowpower
 	@echo "ci: all passed"
 
 # hand-off views of both levels

@@ -1,5 +1,5 @@
-Power Recovery Plan (Release 1.2)
-=================================
+Power Recovery Plan
+===================
 
 Release 1.2 takes power and cell area out of release 1.1 without changing its
 function, interface, floorplan, clock tree or targets. Its targets are a tile
@@ -173,3 +173,127 @@ holds each level to its release 1.1 database, with ports, placement, pins,
 pin order and outline kept. The tile's keeps its logic but for sizes and its
 clock tree, and the top's keeps its netlist and base layers. The goals allow
 no added, removed or moved cell.
+
+Release 1.3: a tile implemented again for power
+------------------------------------------------
+
+Release 1.2's top draws 121.89 mW (S42) against 120.0 mW, so it needs tiles
+of at most 11.68 mW, and the swap stopped at 11.92 mW (S41). Release 1.3
+implements the tile again, from new RTL to a new layout, inside release
+1.2's outline, pins and pin order, and places it in release 1.2's top. Its
+targets are a tile of at most 11.5 mW, which leaves the top 1.5 mW under
+120.0 mW, and a tile cell area of at most 3,645.8 um2 (S41), with every
+release 1.1 and 1.2 target held.
+
+Where release 1.2's tile power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_breakdown.py`` on S41 gives the split below
+(``runs/reports/recovery_tile_power_after.txt``). Register lines are summed
+from S41's ``power/instances.tsv`` by register name.
+
+========================================  =======  ========  =======
+Tile unit (S41)                           Cells    mW        Share
+========================================  =======  ========  =======
+Lanes, logic (adder trees, round)         20,917   6.70      56.2%
+Lanes, registers                          1,023    2.23      18.7%
+Clock tree and clock gates                285      1.39      11.7%
+Feedthrough, symbol broadcast buffers     536      0.93      7.8%
+Feedthrough, registers and logic          602      0.59      4.9%
+Coefficient bank, all                     3,832    0.05      0.4%
+========================================  =======  ========  =======
+
+================================================  =========  ========
+Register group (S41)                              Registers  mW
+================================================  =========  ========
+First-stage partial sums (``partial_q``)          762        1.669
+Second-stage pair (``pair_q``)                    204        0.459
+Feedthrough east bus (``east_sym_out``)           109        0.238
+DAC codes (``dac_code``)                          48         0.085
+================================================  =========  ========
+
+Each lane register that takes a new value every cycle draws about 2.2 uW,
+and the 93 BUFx8 leaves that clock them draw 1.09 mW. The lanes' first
+stage registers eight partial sums of 18 bits, and the second registers two
+rows of 18 bits ahead of the final add, so the lane pipeline holds 161 bits
+a lane where the result is an 8-bit code.
+
+Levers
+~~~~~~
+
+Each lever is given with the report line behind it and a saving estimated
+before any routing. Placement and clock-tree estimates come from
+``scripts/placed_power.tcl``: the stage database at TT with placement
+parasitics and the workload activity of a sign-off activity run on the same
+netlist. They leave out routed wire, so they read lower than sign-off (the
+release 1.0 tile: 13.08 mW after its tree against 13.27 mW in S37).
+
+**Lane pipeline.** The first stage keeps three compressor levels but ends at
+six partial sums in place of eight, and the second stage ends after the
+final add, so it registers the 16-bit sum in place of the two rows. The
+saturation, the squelch and the polarity move to the third stage, ahead of
+the output register. Latency stays 13 and the function is unchanged. The
+table term enters the first stage's tree last, at its second level, because
+its 64-entry lookup is the tile's worst path (S41). Trial synthesis gives
+2,644 registers against 2,910 (600 partial-sum bits against 762 and 96 sum
+bits against 204), an estimated -0.59 mW at 2.2 uW a register before the
+clock leaves that they no longer load. Two other cuts were tried at
+placement and dropped. Registering the saturated code in the second stage
+missed by 76 ps at SS before repair (E18). Four partial sums would add a
+compressor level to the first stage, whose worst path already has under
+10 ps to spare.
+
+**RVT-first mapping.** The same RTL mapped to RVT and placed (E21) left
+repair to reach 903 ps with RVT cells, which are about 40% slower at SS. It
+took the tile to 30,752 cells, 3,964 um2 (59.7% of the core, over the 58%
+limit and the area goal), 8.2% SLVT and -14.4 ps, and its placed estimate is
+12.19 mW. Mapped to LVT (E20), the tile has 26,556 cells, 3,613 um2 and
+-5.5 ps at placement, and its placed estimate is 11.27 mW. The release maps
+to LVT and chooses flavours once the tree and global routes are in.
+
+**Flavour choice before detailed routing.** After global routing and its
+repairs, every logic cell with 15 ps of setup slack at SS takes its cheaper
+twin, and cells are given back along paths under 10 ps and at registers
+under 12 ps of hold at FF, in three passes, as in release 1.2's swap. Run
+before detailed routing, it needs no second route, and the router wires the
+final masters. The clock tree, the clock gates, the hold cells and the port
+paths keep their masters. Release 1.2's swap took 1.37 mW off a tile of the
+same structure (S38 to S41).
+
+**Clock leaves.** Each leaf takes the smallest LVT drive (BUFx4, BUFx5,
+BUFx6f or BUFx8) whose registers see at most 70 ps of clock slew at SS,
+about 50 ps at TT, against the 60 ps limit at TT. E17 estimated -0.20 mW
+for this on S41, and the new tile's clock tree (E20) has 80 of its 83
+leaves at BUFx4. The clock gates and the trunk keep their LVT masters:
+in RVT they would save 0.03 mW and make the tile's clock arrive 16 to 22
+ps later at TT (E17), which the top's tree, balanced to release 1.2's tile,
+would have to absorb.
+
+**Not changed.** The symbol window's broadcast buffers (0.93 mW) feed the
+six lanes from the feedthrough registers. A register copy of the window in
+each lane would need a pipeline stage, and latency stays 13. The
+coefficient bank draws 0.05 mW on the workload. The sign extension of the
+compressor tree's terms was not changed in this release.
+
+Expected result and checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ======================  =========================================
+Step                                Estimate                Measured by
+==================================  ======================  =========================================
+Lane pipeline and clock leaves      12.45 mW after the      ``scripts/placed_power.tcl`` (E20), then
+                                    tree (13.08 for         the tile's sign-off
+                                    release 1.0, E22)
+Flavour choice at global route      -1.2 to -1.4 mW         the tile's sign-off ``power_mw``
+Tile                                11.2 to 11.5 mW         ``power_mw`` of the tile's sign-off
+Top, eight tiles                    116 to 119 mW           ``power_mw`` of the top's sign-off
+==================================  ======================  =========================================
+
+The tile's sign-off holds it to the locked limits, to 11.5 mW and to
+3,645.8 um2, and its ``[frozen]`` table to release 1.2's ports, pins, pin
+order and outline. The top keeps release 1.2's database and takes the new
+tile's views, GDS and parasitics. The new tile's clock reaches its
+registers 5 ps later than release 1.0's at SS after its tree (146 against
+142 ps), so the top's tree is expected to stay balanced. Flat timing
+measures the insertion, skew and tile-to-tile hold again, and the top's
+sign-off the port-register skew and its hold, its tightest at +7.2 ps.

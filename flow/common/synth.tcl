@@ -5,6 +5,8 @@
 # SYNTH_BLACKBOX: modules read as black boxes (hardened blocks, macros), may be empty
 # SYNTH_PERIOD_PS: clock period that ABC maps for
 # SYNTH_LIB: Liberty files for mapping (slow corner, one flavour)
+# SYNTH_FLAVOUR: suffix of that flavour's cell names (L unless set)
+# SYNTH_CELL_LIB: further Liberty read only for instantiated cells, may be unset
 # SYNTH_NETLIST: netlist written
 # SYNTH_REPORTS: folder for stat.txt, cells.txt and check.txt
 # DONT_USE: cells that are never mapped
@@ -14,6 +16,8 @@ yosys -import
 set top $::env(SYNTH_TOP)
 set reports $::env(SYNTH_REPORTS)
 set period $::env(SYNTH_PERIOD_PS)
+set flavour [expr {[info exists ::env(SYNTH_FLAVOUR)] ? $::env(SYNTH_FLAVOUR) : "L"}]
+set cell_libs [expr {[info exists ::env(SYNTH_CELL_LIB)] ? $::env(SYNTH_CELL_LIB) : ""}]
 file mkdir $reports
 
 set liberty_args {}
@@ -26,7 +30,7 @@ foreach cell [concat $::env(DONT_USE) SDF* ICG*] {
 }
 
 # read kit cells as black boxes so that instantiated clock gates resolve
-foreach lib $::env(SYNTH_LIB) {
+foreach lib [concat $::env(SYNTH_LIB) $cell_libs] {
     read_liberty -lib -ignore_miss_func $lib
 }
 
@@ -60,7 +64,7 @@ opt
 # map logic for delay at the clock period
 set constraints [file join $reports abc.constr]
 set handle [open $constraints w]
-puts $handle "set_driving_cell BUFx4_ASAP7_75t_L"
+puts $handle "set_driving_cell BUFx4_ASAP7_75t_$flavour"
 # about four BUFx2 inputs on every net
 puts $handle "set_load 3.9"
 close $handle
@@ -70,8 +74,8 @@ abc -D $period -constr $constraints {*}$liberty_args {*}$dont_use_args
 setundef -zero
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
-insbuf -buf BUFx2_ASAP7_75t_L A Y
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$flavour H -locell TIELOx1_ASAP7_75t_$flavour L
+insbuf -buf BUFx2_ASAP7_75t_$flavour A Y
 opt_clean -purge
 
 # check and write
