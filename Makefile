@@ -102,6 +102,7 @@ ci: model-test function function-polarity function-recovery function-lowpower mu
 include flow/handoff.mk
 include eco/polarity/handoff.mk
 include eco/recovery/handoff.mk
+include eco/lowpower/handoff.mk
 
 
 # sign-off of both levels, tile first, since the top's levels check reads its run
@@ -109,6 +110,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff signoff-tile signoff-top own-checks signoff-tile-polarity signoff-top-polarity own-checks-polarity
 .PHONY: signoff-tile-recovery signoff-top-recovery own-checks-recovery
+.PHONY: signoff-tile-lowpower signoff-top-lowpower own-checks-lowpower
 signoff-tile: $(TILE)/synth.v $(TILE)/final.odb $(TILE)/final.gds
 	$(SIGNOFF) run signoff/dpd_tile.toml
 
@@ -137,6 +139,17 @@ own-checks-recovery: recovery-tile recovery-top
 	  OWN_TILE_SIGNOFF=build/signoff/dpd_tile_recovery OWN_TOP_SIGNOFF=build/signoff/abancay_dpd_recovery \
 	  OWN_RTL=$(POL_SRC)/rtl OWN_OUT=$(REC)
 
+signoff-tile-lowpower: lowpower-tile
+	$(SIGNOFF) run signoff/dpd_tile_lowpower.toml
+
+signoff-top-lowpower: lowpower-top
+	$(SIGNOFF) run signoff/abancay_dpd_lowpower.toml
+
+own-checks-lowpower: lowpower-tile lowpower-top
+	$(MAKE) own-checks OWN_TILE=$(LP_TILE) OWN_TOP=$(LP_TOP) OWN_TILE_LEF=$(LP_TILE)/views/dpd_tile.lef \
+	  OWN_TILE_SIGNOFF=build/signoff/dpd_tile_lowpower OWN_TOP_SIGNOFF=build/signoff/abancay_dpd_lowpower \
+	  OWN_RTL=$(LP_SRC)/rtl OWN_OUT=$(LP)
+
 # Run every check, then fail if any of them failed, so that one miss
 # leaves the others on record. Each sign-off run and each set of own checks
 # writes its exit status under build/status and starts as soon as what it
@@ -150,15 +163,15 @@ SIGNOFF_JOBS ?= 3
 SIGNOFF_CORES ?= 5
 
 SIGNOFF_ITEMS := dpd_tile abancay_dpd dpd_tile_polarity abancay_dpd_polarity dpd_tile_recovery abancay_dpd_recovery \
-  own-checks own-checks-polarity own-checks-recovery
+  dpd_tile_lowpower abancay_dpd_lowpower own-checks own-checks-polarity own-checks-recovery own-checks-lowpower
 
 # The levels' folders are made first, because the parallel make can reach a
 # rule that writes into one (the GDS layer table) before the flow has made it.
 signoff:
-	@mkdir -p $(STATUS) $(TILE) $(TOP_BUILD) $(POL_TILE) $(POL_TOP) $(REC_TILE) $(REC_TOP)
+	@mkdir -p $(STATUS) $(TILE) $(TOP_BUILD) $(POL_TILE) $(POL_TOP) $(REC_TILE) $(REC_TOP) $(LP_TILE) $(LP_TOP)
 	rm -f $(STATUS)/*
 	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix $(STATUS)/,$(SIGNOFF_ITEMS)) || true
-	status=0; $(MAKE) handoff handoff-polarity handoff-recovery || status=$$?; echo $$status > $(STATUS)/handoff
+	status=0; $(MAKE) handoff handoff-polarity handoff-recovery handoff-lowpower || status=$$?; echo $$status > $(STATUS)/handoff
 	@status=0; \
 	for item in $(SIGNOFF_ITEMS) handoff; do \
 	  result=$$(cat $(STATUS)/$$item 2>/dev/null || echo "not run"); \
@@ -196,6 +209,17 @@ $(STATUS)/abancay_dpd_recovery: recovery-top | $(STATUS)/dpd_tile_recovery
 
 $(STATUS)/own-checks-recovery: | $(STATUS)/dpd_tile_recovery $(STATUS)/abancay_dpd_recovery
 	status=0; $(MAKE) own-checks-recovery || status=$$?; echo $$status > $@
+
+# The tile's frozen check compares with release 1.2's database.
+$(STATUS)/dpd_tile_lowpower: lowpower-tile $(REC_TILE)/final.odb
+	@mkdir -p $(@D)
+	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dpd_tile_lowpower.toml || status=$$?; echo $$status > $@
+
+$(STATUS)/abancay_dpd_lowpower: lowpower-top | $(STATUS)/dpd_tile_lowpower
+	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/abancay_dpd_lowpower.toml || status=$$?; echo $$status > $@
+
+$(STATUS)/own-checks-lowpower: | $(STATUS)/dpd_tile_lowpower $(STATUS)/abancay_dpd_lowpower
+	status=0; $(MAKE) own-checks-lowpower || status=$$?; echo $$status > $@
 
 # The own checks read the levels named by these, release 1.0 unless set.
 OWN_TILE ?= $(TILE)

@@ -304,3 +304,80 @@ and one (RC-5) did not hold when checked.
        it is unchanged. The top's sign-off reads the release 1.2 views and the
        flat timing reads both netlists.
      - ``slack`` of the top's sign-off; flat timing on release 1.2.
+
+Release 1.3: the tile implemented again for power
+-------------------------------------------------
+
+The plan for release 1.3 (power recovery plan, release 1.3 section), with its
+lane patch and tile flow scripts, was reviewed once by reading it against the
+requirements, the release 1.2 records and the E20 trial build, and by a
+lockstep simulation of the release 1.1 and 1.3 lanes over 200,000 cycles
+with random data, saturation at both ends, resets and a polarity changed
+every cycle, which found no difference. Two major and five minor faults were
+reported and fixed in the plan or scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP-1
+     - The plan said that six partial sums keep the first stage at three
+       compressor levels and that the table term enters at the second. With
+       a kernel memory of five the first stage reduces 24 terms, so six
+       partial sums take four levels, and the table still enters at the
+       first. E20 placed at -5.5 ps where release 1.0 placed at +5.4 ps.
+     - major
+     - The plan and the patch comment state the added levels (the release
+       takes four partial sums, five levels, after E27). The term order of
+       release 1.1 is kept, since moving the table term changed nothing at
+       this kernel memory. The first stage's slack is judged after the tree
+       and at global route, and the flavour choice gives back on it.
+     - Setup at SS in the tile's sign-off run.
+   * - LP-2
+     - The flavour choice gives back to 10 ps on global-route parasitics, and
+       routing costs this tile about 16 ps. Only the post-route ECO then
+       repairs setup, which takes some of the saving back and routes again,
+       against the plan's "no second route".
+     - major
+     - The plan states the post-route repair and that the sign-off power
+       measures what it takes back. The ECO stage's repairs and the power
+       before and after are recorded.
+     - ``power_mw`` and setup in the tile's sign-off run; the tile's run
+       record.
+   * - LP-3
+     - Release 1.0's tile grew 144 um2 from placement to sign-off, so the
+       3,645.8 um2 goal rests on the flavour choice's narrower cells.
+     - minor
+     - The area goal is in the tile's sign-off configuration and measured
+       there.
+     - ``cell_area_um2`` goal of the tile's sign-off run.
+   * - LP-4
+     - The plan quoted the clock shift from the earliest register only. The
+       latest moves 13 ps at SS and 10 ps at FF.
+     - minor
+     - The plan gives both.
+     - Flat timing: insertion and skew.
+   * - LP-5
+     - The trials that decide the plan (E18, E20, E21, E22) had no row or
+       record in the run table.
+     - minor
+     - They are recorded with the release's runs.
+     - The run table.
+   * - LP-6
+     - The tile flow's make comment said that it maps to RVT first, while it
+       maps to LVT.
+     - minor
+     - The comment states the LVT mapping and why.
+     - Reading ``eco/lowpower/lowpower.mk``.
+   * - LP-7
+     - The synthesis script that releases 1.0 to 1.2 share gained a flavour
+       setting, so their synthesis runs again on the next build.
+     - minor
+     - The setting defaults to LVT, and the netlists of releases 1.0 to 1.2
+       are compared with those of R21 after the clean rebuild.
+     - The clean rebuild's sign-off of releases 1.0 to 1.2 (``record``).

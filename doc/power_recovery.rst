@@ -228,37 +228,50 @@ parasitics and the workload activity of a sign-off activity run on the same
 netlist. They leave out routed wire, so they read lower than sign-off (the
 release 1.0 tile: 13.08 mW after its tree against 13.27 mW in S37).
 
-**Lane pipeline.** The first stage keeps three compressor levels but ends at
-six partial sums in place of eight, and the second stage ends after the
-final add, so it registers the 16-bit sum in place of the two rows. The
-saturation, the squelch and the polarity move to the third stage, ahead of
-the output register. Latency stays 13 and the function is unchanged. The
-table term enters the first stage's tree last, at its second level, because
-its 64-entry lookup is the tile's worst path (S41). Trial synthesis gives
-2,644 registers against 2,910 (600 partial-sum bits against 762 and 96 sum
-bits against 204), an estimated -0.59 mW at 2.2 uW a register before the
-clock leaves that they no longer load. Two other cuts were tried at
-placement and dropped. Registering the saturated code in the second stage
-missed by 76 ps at SS before repair (E18). Four partial sums would add a
-compressor level to the first stage, whose worst path already has under
-10 ps to spare.
+**Lane pipeline.** The first stage ends at four partial sums in place of
+eight, and the second stage ends after the final add, so it registers the
+16-bit sum in place of the two rows. The saturation, the squelch and the
+polarity move to the third stage, ahead of the output register. Latency
+stays 13 and the function is unchanged. With a kernel memory of five the
+first stage reduces 24 terms, so four partial sums take five compressor
+levels where eight took three. Trial synthesis gives 2,463 registers against
+2,910 (420 partial-sum bits against 762 and 96 sum bits against 204), an
+estimated -1.0 mW at 2.2 uW a register before the clock leaves that they no
+longer load. The 16-bit sum holds every reachable result: the largest sums
+are +80,385 and -80,382, or 20,096 in magnitude after the shift.
+
+The cut was chosen in three steps. Registering the saturated code in the
+second stage missed by 76 ps at SS before repair (E18), so the sum is
+registered instead. Six partial sums (E20, E25, E26) gave a routed tile of
+11.66 mW (S46) against the 11.5 mW target. Four partial sums placed at
+-7.6 ps against +1.5 ps for six (E25), which placement repair and the
+tree's repairs can take, and the placed estimate fell from 11.33 to
+10.78 mW (E27).
 
 **RVT-first mapping.** The same RTL mapped to RVT and placed (E21) left
 repair to reach 903 ps with RVT cells, which are about 40% slower at SS. It
 took the tile to 30,752 cells, 3,964 um2 (59.7% of the core, over the 58%
 limit and the area goal), 8.2% SLVT and -14.4 ps, and its placed estimate is
-12.19 mW. Mapped to LVT (E20), the tile has 26,556 cells, 3,613 um2 and
--5.5 ps at placement, and its placed estimate is 11.27 mW. The release maps
+12.19 mW, and 13.72 mW after its tree. Mapped to LVT (E20), the tile has
+26,556 cells, 3,613 um2 and -5.5 ps at placement, and its estimates are
+11.27 mW placed and 12.45 mW after its tree. The release maps
 to LVT and chooses flavours once the tree and global routes are in.
 
 **Flavour choice before detailed routing.** After global routing and its
 repairs, every logic cell with 15 ps of setup slack at SS takes its cheaper
 twin, and cells are given back along paths under 10 ps and at registers
-under 12 ps of hold at FF, in three passes, as in release 1.2's swap. Run
-before detailed routing, it needs no second route, and the router wires the
-final masters. The clock tree, the clock gates, the hold cells and the port
-paths keep their masters. Release 1.2's swap took 1.37 mW off a tile of the
-same structure (S38 to S41).
+under 12 ps of hold at FF, in three passes, as in release 1.2's swap. The
+choice reads the global-route estimate back as a SPEF, because replacing a
+cell drops the estimated parasitics of its nets (E23). The tile is then
+routed globally again and repaired for setup, hold and slew in a session
+of its own. Run before detailed routing, the choice is routed once with the
+rest, and the router wires the final masters. Routing costs this tile some 16 ps of setup (release
+1.0: +11.1 ps at global route, -5.1 ps routed), so the flow's post-route ECO
+repairs what the routed wires miss, by resizing and flavour, and routes the
+nets that it changes. The sign-off power shows what that repair takes back.
+The clock tree, the clock gates, the hold cells and the port paths keep
+their masters. Release 1.2's swap took 1.37 mW off a tile of the same
+structure (S38 to S41), which had more slack than this one.
 
 **Clock leaves.** Each leaf takes the smallest LVT drive (BUFx4, BUFx5,
 BUFx6f or BUFx8) whose registers see at most 70 ps of clock slew at SS,
@@ -281,19 +294,25 @@ Expected result and checks
 ==================================  ======================  =========================================
 Step                                Estimate                Measured by
 ==================================  ======================  =========================================
-Lane pipeline and clock leaves      12.45 mW after the      ``scripts/placed_power.tcl`` (E20), then
-                                    tree (13.08 for         the tile's sign-off
+Six partial sums and clock leaves   12.45 mW after the      ``scripts/placed_power.tcl`` (E20)
+                                    tree (13.08 for
                                     release 1.0, E22)
-Flavour choice at global route      -1.2 to -1.4 mW         the tile's sign-off ``power_mw``
-Tile                                11.2 to 11.5 mW         ``power_mw`` of the tile's sign-off
-Top, eight tiles                    116 to 119 mW           ``power_mw`` of the top's sign-off
+Six partial sums, routed, no        12.70 mW                sign-off power of E24
+flavour choice
+Six partial sums with the flavour   11.66 mW                S46 (E26)
+choice
+Four partial sums                   -0.55 mW placed (E27)   ``scripts/placed_power.tcl``
+Tile                                about 11.1 mW           ``power_mw`` of the tile's sign-off
+Top, eight tiles                    about 115.5 mW          ``power_mw`` of the top's sign-off
 ==================================  ======================  =========================================
 
 The tile's sign-off holds it to the locked limits, to 11.5 mW and to
 3,645.8 um2, and its ``[frozen]`` table to release 1.2's ports, pins, pin
 order and outline. The top keeps release 1.2's database and takes the new
-tile's views, GDS and parasitics. The new tile's clock reaches its
-registers 5 ps later than release 1.0's at SS after its tree (146 against
-142 ps), so the top's tree is expected to stay balanced. Flat timing
+tile's views, GDS and parasitics. After its tree the new tile's clock
+reaches its earliest register 5 ps and its latest 13 ps later than release
+1.0's at SS (146 and 209 ps against 142 and 196 ps), which leaves the flat
+insertion and skew well inside 595 and 100 ps, so the top's tree is expected
+to stay balanced. Flat timing
 measures the insertion, skew and tile-to-tile hold again, and the top's
 sign-off the port-register skew and its hold, its tightest at +7.2 ps.

@@ -25,8 +25,9 @@ $(LP_SRC)/patched: $(LP)/stamps/src
 	touch $@
 
 # Tile flow of release 1.3: the stages of the tile's own flow on the new RTL,
-# mapped to RVT first, and a clock tree of its own. Repair takes LVT and SLVT
-# where a path needs them.
+# with a clock tree of its own and a flavour choice at global route. Mapping
+# to RVT first (LP_FLAVOUR=R) was tried and left the tile larger and hungrier
+# once repair had met the clock (power recovery plan).
 LP_FLAVOUR ?= L
 LP_TILE_RTL := $(addprefix $(LP_SRC)/,$(TILE_RTL))
 LP_SYNTH_LIB := $(addprefix $(LIB_BUILD)/,$(call kit_libs,$(LP_FLAVOUR),SS))
@@ -100,13 +101,15 @@ LP_SLACK_FLOOR ?= 15
 LP_SETUP_MARGIN ?= 10
 LP_HOLD_MARGIN ?= 12
 LP_MARGINS := LP_SLACK_FLOOR=$(LP_SLACK_FLOOR) LP_SETUP_MARGIN=$(LP_SETUP_MARGIN) LP_HOLD_MARGIN=$(LP_HOLD_MARGIN)
-LP_TILE_GRT := eco/lowpower/route_global.tcl eco/recovery/swap.tcl eco/recovery/route.tcl flow/common/platform.tcl $(TILE_SDC)
+LP_TILE_GRT := eco/lowpower/route_global.tcl eco/lowpower/route_repair.tcl eco/recovery/swap.tcl eco/recovery/route.tcl \
+               flow/common/platform.tcl $(TILE_SDC)
 
 $(LP)/stamps/tile_grt: $(LP_TILE)/4_cts.odb $(LP_TILE_GRT) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- setup=$(TILE_SETUP_MARGIN) hold=$(TILE_HOLD_MARGIN) adjustment=$(TILE_ROUTE_ADJUSTMENT) $(LP_MARGINS)
 
 $(LP_TILE)/5_1_grt.odb: $(LP)/stamps/tile_grt
 	$(LP_MARGINS) $(LP_TILE_ENV) $(TILE_ODB) -log $(LP_TILE)/logs/6_1_grt.log eco/lowpower/route_global.tcl
+	$(LP_TILE_ENV) $(TILE_ODB) -log $(LP_TILE)/logs/6_1_repair.log eco/lowpower/route_repair.tcl
 
 $(LP)/stamps/tile_drt: $(LP_TILE)/5_1_grt.odb $(TILE_DRT) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
@@ -122,11 +125,21 @@ $(LP_TILE)/5_3_eco.odb: $(LP)/stamps/tile_eco
 	$(TILE_ODB) -log $(LP_TILE)/logs/6_3_extract.log flow/common/extract.tcl
 	$(LP_TILE_ENV) $(TILE_ODB) -log $(LP_TILE)/logs/6_3_eco.log flow/tile/eco.tcl
 
-$(LP)/stamps/tile_final: $(LP_TILE)/5_3_eco.odb $(TILE_FINAL) FORCE
+# A second round of the same ECO, with more setup margin, since the first
+# round's rerouted nets cost setup again.
+LP_ECO_SETUP_MARGIN ?= 15
+
+$(LP)/stamps/tile_eco2: $(LP_TILE)/5_3_eco.odb eco/lowpower/eco.tcl $(TILE_ECO) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- setup=$(LP_ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN) slew=$(ECO_SLEW_MARGIN)
+
+$(LP_TILE)/5_4_eco.odb: $(LP)/stamps/tile_eco2
+	ECO_SETUP_MARGIN=$(LP_ECO_SETUP_MARGIN) $(LP_TILE_ENV) $(TILE_ODB) -log $(LP_TILE)/logs/6_4_eco.log eco/lowpower/eco.tcl
+
+$(LP)/stamps/tile_final: $(LP_TILE)/5_4_eco.odb eco/lowpower/final.tcl flow/common/platform.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(LP_TILE)/final.odb $(LP_TILE)/final.def $(LP_TILE)/final.v &: $(LP)/stamps/tile_final
-	$(LP_TILE_ENV) $(TILE_ODB) -log $(LP_TILE)/logs/7_final.log flow/tile/final.tcl
+	$(LP_TILE_ENV) $(TILE_ODB) -log $(LP_TILE)/logs/7_final.log eco/lowpower/final.tcl
 
 $(LP_TILE)/klayout.lyt: $(FLOW_LEF)
 	@mkdir -p $(@D)
@@ -185,3 +198,15 @@ $(LP_TOP_VIEWS) &: $(LP_TOP)/final.odb $(LP_TOP_SPEF) flow/top/abstract.tcl flow
 	$(LP_TOP_ENV) VIEW_CORNER=ss $(TOP_OPENROAD) -log $(LP_TOP)/logs/views_ss.log flow/top/abstract.tcl
 	$(LP_TOP_ENV) VIEW_CORNER=tt $(TOP_OPENROAD) -log $(LP_TOP)/logs/views_tt.log flow/top/abstract.tcl
 	$(LP_TOP_ENV) VIEW_CORNER=ff $(TOP_OPENROAD) -log $(LP_TOP)/logs/views_ff.log flow/top/abstract.tcl
+
+# power by unit, cell and flavour of the release 1.3 levels, from their sign-off runs
+.PHONY: power-breakdown-lowpower pictures-lowpower
+power-breakdown-lowpower:
+	$(PYTHON) scripts/power_breakdown.py $(LP_TILE)/final.v build/signoff/dpd_tile_lowpower/power/instances.tsv \
+	  > runs/reports/lowpower_tile_power.txt
+	$(PYTHON) scripts/power_breakdown.py $(LP_TOP)/final.v build/signoff/abancay_dpd_lowpower/power/instances.tsv \
+	  > runs/reports/lowpower_top_power.txt
+
+# picture of the routed release 1.3 tile, for the run records
+pictures-lowpower: $(LP_TILE)/final.gds
+	$(PYTHON_EXE) flow/common/gds_picture.py $(LP_TILE)/final.gds runs/images/tile_lowpower.png 300

@@ -7,9 +7,9 @@ Release 1.3 lane pipeline: changes to the release 1.1 RTL, applied by make after
  
    localparam int SUM_WIDTH = 18;
 -  localparam int PARTIAL_SUMS = 8;
-+  // Six partial sums keep the first stage at three compressor levels with
-+  // 36 fewer register bits than eight.
-+  localparam int PARTIAL_SUMS = 6;
++  // Four partial sums where there were eight save 72 register bits a lane,
++  // for two more compressor levels in the first stage.
++  localparam int PARTIAL_SUMS = 4;
    localparam int WINDOW = PREV_SYMBOLS + NEXT_SYMBOLS + 1;
    localparam int CENTER = PREV_SYMBOLS;
    localparam int LINEAR_CENTER = (LINEAR_TAPS - 1) / 2;
@@ -26,19 +26,7 @@ Release 1.3 lane pipeline: changes to the release 1.1 RTL, applied by make after
    logic                                  in_range;
    logic [CODE_WIDTH-1:0]                 next_code;
  
-@@ -122,8 +124,9 @@
- 
-   // Negated terms enter as one's complement. Their missing +1 goes into bit 0 of a
-   // compressor's carry vector, which is always free, and there is exactly one
--  // compressor per negatable term across both stages.
--  assign first_node[TERMS-1:0] = {rounding_term, table_term, volterra_term, linear_term};
-+  // compressor per negatable term across both stages. The table term comes
-+  // last, so that it enters at the second level after its 64-entry lookup.
-+  assign first_node[TERMS-1:0] = {table_term, rounding_term, volterra_term, linear_term};
- 
-   for (genvar k = 0; k < FIRST_COMPRESSORS; k++) begin : g_first_compressor
-     logic [SUM_WIDTH-1:0] a;
-@@ -167,31 +170,31 @@
+@@ -167,31 +169,31 @@
      assign second_node[PARTIAL_SUMS+2*k+1] = {(a[SUM_WIDTH-2:0] & b[SUM_WIDTH-2:0]) | (a[SUM_WIDTH-2:0] & c[SUM_WIDTH-2:0]) | (b[SUM_WIDTH-2:0] & c[SUM_WIDTH-2:0]), late_negate_q[k]};
    end
  

@@ -38,7 +38,14 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 source eco/recovery/swap.tcl
 source eco/recovery/route.tcl
 set block [ord::get_db_block]
-estimate_parasitics -global_routing
+
+# Hold the global-route parasitics as a SPEF during the choice. Estimated
+# parasitics of a net are dropped when a cell on it is replaced, and its
+# wires would then count as nothing.
+estimate_parasitics -global_routing -spef_file $::env(TILE_BUILD)/5_1_swap.spef
+foreach corner $::corners {
+    read_spef -corner $corner $::env(TILE_BUILD)/5_1_swap_$corner.spef
+}
 timing_line "before the flavour choice"
 mark_port_paths {clk scan_en}
 swap_down $::env(LP_SLACK_FLOOR)
@@ -50,23 +57,7 @@ for {set pass 2} {$pass <= 3} {incr pass} {
     timing_line "pass $pass"
 }
 write_swaps $reports/swaps.tsv
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_swap.rpt
-global_connect
-check_placement -verbose
 
-# report timing on global-route parasitics
-estimate_parasitics -global_routing
-report_checks -corner ss -path_delay max -group_path_count 10 -fields {slew cap fanout} \
-    -digits 1 > $reports/grt_setup_ss.txt
-report_checks -corner ff -path_delay min -group_path_count 10 -digits 1 > $reports/grt_hold_ff.txt
-set summary [open $reports/grt_summary.txt w]
-puts $summary [format "worst setup slack at SS: %.1f ps" [sta::worst_slack -max -corner ss]]
-puts $summary [format "total negative slack at SS: %.1f ps" [sta::total_negative_slack -max -corner ss]]
-puts $summary [format "worst hold slack at FF: %.1f ps" [sta::worst_slack -min -corner ff]]
-puts $summary [format "worst hold slack at SS: %.1f ps" [sta::worst_slack -min -corner ss]]
-close $summary
-puts [exec cat $reports/grt_summary.txt]
-
-write_db $::env(TILE_BUILD)/5_1_grt.odb
+# The session holds the SPEF now, and the estimator cannot take over
+# again, so the repairs run in a session of their own.
+write_db $::env(TILE_BUILD)/5_1_swap.odb
