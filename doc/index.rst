@@ -14,11 +14,12 @@ DSP, on ASAP7 at 1.107 GHz. Its documents are:
   chip must provide.
 - `Test scripts <test_scripts.html>`_, the scan shift and four-state
   simulations, flat timing and the tile-to-tile alignment check.
-- `Power recovery plan <power_recovery.html>`_, where release 1.1's power
-  goes and how release 1.2 takes some of it back.
-- `Release 1.0 <release.html>`_, `Release 1.1 <release_1_1.html>`_ and
-  `Release 1.2 <release_1_2.html>`_, what each release holds, how to rebuild
-  it and its results.
+- `Power recovery plan <power_recovery.html>`_, where the tile's power goes,
+  how release 1.2 takes some of it back by swapping cells, and how release
+  1.3 implements the tile again for power.
+- `Release 1.0 <release.html>`_, `Release 1.1 <release_1_1.html>`_,
+  `Release 1.2 <release_1_2.html>`_ and `Release 1.3 <release_1_3.html>`_,
+  what each release holds, how to rebuild it and its results.
 
 Measured results, with the run that gave each, are kept in the README and in
 the run table under ``runs/``.
