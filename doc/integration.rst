@@ -12,14 +12,18 @@ in the Abancay-DPD plan. This page gives what you need to place, connect and
 time the block in the chip.
 
 The figures below come from the runs named in each table, which are listed in
-the Abancay-DPD run table. Release 1.2, the current release, is release 1.1
-with less power (Abancay-DPD Release 1.2): logic cells of the tile take
-cheaper twins of the same function in place, and the tile is routed again on
-its placement. Its ports, pins, registers, scan chains and function are
-release 1.1's. The figure tables below come from its clean rebuild R21,
-judged by S41 (tile, SIGNOFF PASS) and S42 (top, SIGNOFF OPEN with its power
-goal open), and its flat timing F12, as their header names them; they equal
-those of its first build (S32, S35, F9). R21 rebuilt and signed off releases
+the Abancay-DPD run table. Release 1.3, the current release, is release 1.2
+with its tile implemented again for power (Abancay-DPD Release 1.3): each
+lane holds fewer pipeline registers, and the tile is synthesized, placed,
+clocked and routed again inside the same outline, pins and pin order. Its
+ports, pins, registers seen at the ports and function are release 1.2's,
+and the top's own cells and wires are release 1.2's. The figure tables below
+come from its first build, judged by S49 (tile, SIGNOFF OPEN with its area
+goal open) and S50 (top), and its flat timing F13, as their header names
+them. Release 1.2 is release 1.1 with less power (Abancay-DPD Release 1.2):
+logic cells of the tile take cheaper twins of the same function in place,
+and the tile is routed again on its placement; its figures come from its
+clean rebuild R21 (S41, S42, F12). R21 rebuilt and signed off releases
 1.0 (S37, S39) and 1.1 (S38, S40) too. Release 1.1 adds the DAC polarity
 inversion to release 1.0 as an ECO (Abancay-DPD Release 1.1) and was first
 built by the clean rebuild R20 (release 1.0: S25 and S26; release 1.1: S27
@@ -293,21 +297,23 @@ Scan
 ``scan_en`` must be 0 in functional operation. In shift it is 1, every clock
 gate passes the clock, and the 19 chains shift at up to 100 MHz on ``clk`` and
 ``reg_clk``, which must both pulse. Chain ``n`` runs from ``scan_in[n]`` to
-``scan_out[n]``. The lengths are those of the routed levels of release 1.1,
-which the scan shift simulation shifted in runs C4 and C6. Release 1.1 added
-four flops to each tile's second chain and one to each of the top's ``clk``
-chains.
+``scan_out[n]``. The lengths are those of the routed levels, which the scan
+shift simulation shifted in runs C4, C6 and C11. Release 1.1 added four
+flops to each tile's second chain and one to each of the top's ``clk``
+chains. Release 1.2 kept release 1.1's chains, and release 1.3's tile has
+447 registers fewer and chains of its own.
 
-============  ===========  ===============================  ==============  ==============
-Chains        Clock        Flops                            Release 1.1     Release 1.0
-============  ===========  ===============================  ==============  ==============
-``2k``        ``clk``      Tile ``k``                       1,453           1,453
-``2k+1``      ``clk``      Tile ``k``                       1,457           1,453
-16, 17        ``clk``      The top's ``clk`` flops          1,287           1,286
-18            ``reg_clk``  The top's ``reg_clk`` flops      106             106
-============  ===========  ===============================  ==============  ==============
+============  ===========  ===============================  ===========  ===========  ===========
+Chains        Clock        Flops                            Release 1.3  Release 1.1  Release 1.0
+============  ===========  ===============================  ===========  ===========  ===========
+``2k``        ``clk``      Tile ``k``                       1,231        1,453        1,453
+``2k+1``      ``clk``      Tile ``k``                       1,232        1,457        1,453
+16, 17        ``clk``      The top's ``clk`` flops          1,287        1,287        1,286
+18            ``reg_clk``  The top's ``reg_clk`` flops      106          106          106
+============  ===========  ===============================  ===========  ===========  ===========
 
-A full load takes 1,457 shift cycles (14.6 us). Shift leaves every register in
+A full load takes 1,457 shift cycles (14.6 us) in releases 1.1 and 1.2, and
+1,287 (12.9 us) in release 1.3. Shift leaves every register in
 an arbitrary state, so assert both resets before functional use.
 
 Known limitations and open items
@@ -317,6 +323,34 @@ Both levels of releases 1.0 and 1.1 are signed off in the clean rebuild R21
 (release 1.0: S37 and S39; release 1.1: S38 and S40), as they were in R20,
 and every own check passes on all three releases (C8, C9, C10), flat timing
 over all paths in both modes at SS and FF included (F10, F11, F12).
+
+Release 1.3 is not yet signed off. Its tile is SIGNOFF OPEN (S49), with
+every check passed and its cell area (3,663.8 um2 against 3,645.8 um2)
+listed in ``signoff/pending``. Its top is SIGNOFF OPEN, and its only open item is the tile's run, which its ``levels`` check reads (S50, 117.09 mW
+against 120.0 mW). The clean rebuild of all four releases that decides it
+has not been run yet.
+
+``make handoff-lowpower`` collects release 1.3's views in
+``build/handoff_1_3/``, with the same names and kinds as release 1.0's and a
+manifest that names its sign-off runs. The chip must take the new tile GDS,
+LEF, Liberty, netlist and SPEF together with the new top GDS and Liberty,
+because the tile is a new layout and netlist. Its outline, pin shapes and
+pin order are release 1.2's (``frozen`` in S49), so the LEF abstract is
+unchanged in its pins. Its Liberty arcs change at every port group: at SS
+the symbol inputs' setup falls by up to 137.9 ps and the coefficient
+chain's rises by up to 76.3 ps, and the symbol outputs' clock-to-output
+rises by up to 110.9 ps while the DAC codes' falls by up to 23.8 ps. Every
+change stays inside the tile's port budgets, and the top's sign-off and the
+flat timing read the new views and netlist. ``runs/reports/lowpower_tile_views.txt``
+gives every port group at SS and FF. The tile's clock arrives at its
+registers 159.4 ps after its pin at SS on average (S49), against 158.9 ps in
+release 1.2 (S41), and its clock pin's tree arcs moved by under 10 ps, so
+the top's clock tree is unchanged.
+
+The tile's scan chains are new: 1,231 and 1,232 flops where release 1.2 had
+1,453 and 1,457, so the chip's scan patterns for the tiles must be
+generated again from the release 1.3 netlist. The top's chains are
+unchanged.
 
 Release 1.2 is not signed off at the top. Its tile passes in R21 (S41,
 11.92 mW against 12.0 mW, and ``--release`` S44), but the top takes

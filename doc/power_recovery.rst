@@ -302,8 +302,8 @@ flavour choice
 Six partial sums with the flavour   11.66 mW                S46 (E26)
 choice
 Four partial sums                   -0.55 mW placed (E27)   ``scripts/placed_power.tcl``
-Tile                                about 11.1 mW           ``power_mw`` of the tile's sign-off
-Top, eight tiles                    about 115.5 mW          ``power_mw`` of the top's sign-off
+Tile                                about 11.1 mW           11.32 mW, S49 (E31)
+Top, eight tiles                    about 115.5 mW          117.09 mW, S50
 ==================================  ======================  =========================================
 
 The tile's sign-off holds it to the locked limits, to 11.5 mW and to

@@ -12,6 +12,43 @@ symbols each) in one row east of the top (`abancay_dpd`), on a die of
 
 ![Placed top: SRAMs and top logic at the west end, eight tiles east of them, DAC port buffers along the north edge](runs/images/top_place.png)
 
+## Release 1.3
+
+Release 1.3 is release 1.2 with its tile implemented again for power, in
+`eco/lowpower`. Each lane registers four partial sums after its first stage
+where it registered eight, and the 16-bit sum after its second where it
+registered two 18-bit rows, which takes 447 registers out of the tile. The
+tile is then synthesized, placed, clocked and routed again inside release
+1.2's outline, pins and pin order: its clock leaves take the smallest drive
+within 70 ps of clock slew at SS, and before detailed routing every logic
+cell with setup slack takes its cheaper twin, as release 1.2's swap did. The
+top is release 1.2's database with the new tiles in its GDS, views and
+parasitics. The analysis, the trials (E18 to E29) and the method are in the
+power recovery plan (`doc/power_recovery.rst`), and the release note is
+`doc/release_1_3.rst`.
+
+Release 1.3's figures come from its first build at commit 0711235 (E31, the
+tile built by `make` at `NUM_THREADS=8`), judged by S49 (tile) and S50 (top)
+with `--record`, F13 (flat timing) and C11 (own checks). The clean rebuild
+of all four releases that decides release 1.3 has not been run yet, and
+the `--release` runs of its two levels neither.
+
+| Level | Power at TT, release 1.2 | Release 1.3 | Target | Cell area, 1.2 | 1.3 | Sign-off |
+|---|---|---|---|---|---|---|
+| Tile | 11.92 mW (S41) | 11.32 mW, -5.0% (S49) | at most 11.5 mW, met | 3,645.8 um2 | 3,663.8 um2 (S49) against at most 3,645.8, **missed** | S49 SIGNOFF OPEN (27 passed; area goal open) |
+| Top | 121.89 mW (S42) | 117.09 mW (S50) | at most 120.0 mW, met | 2,096.6 um2 own | 2,096.6 um2 own (S50) | S50 SIGNOFF OPEN (29 passed; open only through the tile's area goal) |
+
+The top meets its power target: eight tiles at 11.32 mW give 90.6 mW, the
+four SRAMs a fixed 22.4 mW and the top's own cells 4.1 mW, 117.09 mW in
+all. The tile meets its own 11.5 mW, with setup +13.4 ps and hold +12.0 ps,
+and its clock reaches its registers 159.4 ps after its pin at SS against
+158.9 ps in release 1.2, so the top's clock tree and balance are kept. Its
+cell area, 3,663.8 um2, misses the goal of at most 3,645.8 um2 by 0.5%,
+which stands in `signoff/pending`, so the tile's sign-off is OPEN and the
+top's is OPEN through its `levels` check, with every other check passed at
+both levels. Release 1.3 is therefore not signed off, and its clean rebuild
+and `--release` runs are still to run.
+
 ## Release 1.2
 
 Release 1.2 is release 1.1 with less power: the same function, registers,
@@ -69,6 +106,7 @@ and for the `--release` runs of release 1.1 (S29, S30). R21 rebuilt releases
 
 | Release | Commit of its sources | Rebuild | Tile sign-off | Top sign-off | Own checks |
 |---|---|---|---|---|---|
+| 1.3, tile implemented again for power | 0711235 | not run yet; first build E31 | S49 OPEN (27 passed), 11.32 mW, area goal open | S50 SIGNOFF OPEN (29 passed; open only through the tile's area goal), 117.09 mW | C11, all pass |
 | 1.2, power recovery | d77c16a (rebuilt at 3bdb894) | R21, 2 h 56 min | S41 PASS (29 passed), 11.92 mW; `--release` S44 PASS | S42 OPEN (30 passed), 121.89 mW against 120.0; `--release` S45 FAIL on the power goal alone | C10, all pass |
 | 1.1, polarity ECO | 5732afe | R20, 2 h 22 min | S27 PASS (29 passed), `--release` S29 PASS | S28 PASS (31 passed), `--release` S30 PASS | C6, all pass |
 | 1.0 | ab76617 | R18, 1 h 35 min | S15 PASS (28 passed), `--release` S19 PASS | S16 PASS (30 passed), `--release` S20 PASS | C3, all pass |
@@ -78,42 +116,43 @@ S20, F5, C3) and in its release note (`doc/release.rst`).
 
 ## Targets and results
 
-Release 1.2's figures come from the clean rebuild R21 of commit 3bdb894 and
-the runs named in each row; release 1.1's from the clean rebuild R20 of
-commit 5732afe (R21 repeats them), and release 1.0's from R18 of ab76617
-(records in `runs/index.rst`). The state is release 1.2's. Figures that
-cross an SRAM rest on the SRAMs' typical-only views and are estimates.
+Release 1.3's figures come from its first build at commit 0711235 and the
+runs named in each row (E31, S49, S50, F13, C11); release 1.2's from the
+clean rebuild R21 of commit 3bdb894, release 1.1's from the clean rebuild
+R20 of commit 5732afe (R21 repeats them), and release 1.0's from R18 of
+ab76617 (records in `runs/index.rst`). The state is release 1.3's. Figures
+that cross an SRAM rest on the SRAMs' typical-only views and are estimates.
 
-| Target | Required | Release 1.2 | Run | Release 1.1 (R20) | Release 1.0 (R18) | State |
-|---|---|---|---|---|---|---|
-| Power on the workload at TT, tile | release 1.2: at most 12.0 mW | 11.92 mW | S41 | 13.29 mW | 13.27 mW | met |
-| Power on the workload at TT, top | release 1.2: at most 120.0 mW | 121.89 mW (eight tiles at their own figure, SRAMs an estimate) | S42 | 132.8 mW | 132.6 mW | **missed**, pending |
-| Cell area, tile | reported | 3,645.8 um2 | S41 | 3,795.0 um2 | 3,783.2 um2 | reported |
-| Cell area, top's own cells | reported | 2,096.6 um2 | S42 | 2,096.6 um2 | 2,093.9 um2 | reported |
-| Throughput | 48 symbols a cycle | 48.0 | S41, S42 (bench `workload`) | 48.0 | 48.0 | met |
-| Latency, constant | at most 18 cycles | 13, every word | S41, S42 | 13 | 13 | met |
-| Bit-exact codes against the model, polarity included | every code | every bench item passes at each level | S41, S42 | same | same | met |
-| Line and branch coverage | 90% | tile 100% and 100%, top 98.5% and 97.6% | S41, S42 | tile 100%, top 98.4% and 97.6% | tile 100%, top 98.4% and 97.5% | met, in CI |
-| Mutants | 26 of 30, 14 of 20 | tile 30 and 20, top 29 and 18; the same 3 top survivors | S41, S42 | tile 30 and 20, top 29 and 18 | same | met |
-| Core clock, setup at SS | 903 ps, 27 ps uncertainty, 5% OCV | tile +5.6 ps, top +24.5 ps | S41, S42 | +7.7, +24.5 | +10.9, +23.3 | met |
-| Hold at FF (and SS) | 8 ps uncertainty | tile +10.9 ps, top +7.2 ps | S41, S42 | +11.6, +7.2 | +11.6, +7.2 | met |
-| Port registers near their mean | 45.15 ps (5% of the period) | top 11.1 ps, tile 17.3 ps | S42, S41 | 11.1 ps | 11.2 ps | met |
-| Tile-to-tile and feeder-to-tile paths, flat | setup and hold at SS and FF | setup +254.0 ps (SS), hold +120.4 ps (FF) | F12 | +261.1, +118.6 | +261.1, +121.0 | met |
-| Flat timing over all paths, both modes | setup and hold at SS and FF | setup +5.6 ps (SS), hold +7.2 ps (FF) | F12 | +7.7, +7.2 | +10.9, +7.2 | met |
-| Clock insertion, flat | at most 595 ps | 450.1 ps (SS) | F12 | 450.1 ps | 436.4 ps | met |
-| Clock skew, flat | within 100 ps | 56.3 ps (SS), 45.5 ps (FF) | F12 | 56.3, 45.3 ps | 42.6, 37.7 ps | met |
-| SLVT share | at most 25% of cells | top 0.2% (23 of 12,768), tile 0.04% (10 of 27,291) | C10 `check-final` | same | 0.2%, 0.03% | met |
-| Tile utilization | 58% | 55.5% of the core | S41, C10 | 57.7% | 57.5% | met |
-| Top utilization | 52% | west region 51.7%, corridor 1.1%, north strip 5.8% | C10 | same | 51.6% | met |
-| Channels | at most 10 um | 4.944 um, east 5.136 um | C10 | same | same | met |
-| Tile pin pairs aligned | within one track | 1,085 pairs at 0 tracks | C10 `check-alignment` | same | same | met |
-| Tile-to-tile nets routed under 15 um | every net | longest 4.968 um | C10 `check-alignment` | same | same | met |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.39%, top 2.21% | S41, S42 | 0.41%, 2.21% | 0.41%, 2.21% | met |
-| DRC, LVS | sign-off | no marker beyond the stock blocks' rules, LVS clean, both levels | S41, S42 | same | same | met |
-| Scan shift through every chain | every chain at its length | tile chains of 1,453 and 1,457, top chains 16 and 17 of 1,287 and 18 of 106, all 19 pass | C10 `scan-shift` | same | 1,453 and 1,453; 1,286, 1,286, 106 | met |
-| Four-state reset | no unknown control output | 3 of 3 cases pass on the patched RTL | C10 `reset-xcheck` | same | 3 of 3 | met |
-| ECO: cells moved, removed or added | none in release 1.2 | none at either level; 18,681 tile cells resized | S41, S42 `frozen`, `goals` | release 1.1: 0 moved, 76 and 20 added | n/a | met |
-| Sign-off of every level from one clean rebuild | SIGNOFF PASS | R21: tile SIGNOFF PASS (S41, `--release` S44), top SIGNOFF OPEN on its power goal (S42, `--release` S45 FAIL on the power goal alone) | R21 | R20 and R21: all four configurations | R18, R21: both | tile met; top open (power) |
+| Target | Required | Release 1.3 | Run | Release 1.2 (R21) | Release 1.1 (R20) | Release 1.0 (R18) | State |
+|---|---|---|---|---|---|---|---|
+| Power on the workload at TT, tile | release 1.3: at most 11.5 mW | 11.32 mW | S49 | 11.92 mW (S41) | 13.29 mW | 13.27 mW | met |
+| Power on the workload at TT, top | release 1.3: at most 120.0 mW | 117.09 mW (eight tiles at their own figure, SRAMs an estimate) | S50 | 121.89 mW (eight tiles at their own figure, SRAMs an estimate) (S42) | 132.8 mW | 132.6 mW | met |
+| Cell area, tile | release 1.3: at most 3,645.8 um2 | 3,663.8 um2 | S49 | 3,645.8 um2 (S41) | 3,795.0 um2 | 3,783.2 um2 | **missed**, pending |
+| Cell area, top's own cells | reported | 2,096.6 um2 | S50 | 2,096.6 um2 (S42) | 2,096.6 um2 | 2,093.9 um2 | reported |
+| Throughput | 48 symbols a cycle | 48.0 | S49, S50 (bench `workload`) | 48.0 (S41, S42 (bench `workload`)) | 48.0 | 48.0 | met |
+| Latency, constant | at most 18 cycles | 13, every word | S49, S50 | 13, every word (S41, S42) | 13 | 13 | met |
+| Bit-exact codes against the model, polarity included | every code | every bench item passes at each level | S49, S50 | every bench item passes at each level (S41, S42) | same | same | met |
+| Line and branch coverage | 90% | tile 100% and 100%, top 98.5% and 97.6% | S49, S50 | tile 100% and 100%, top 98.5% and 97.6% (S41, S42) | tile 100%, top 98.4% and 97.6% | tile 100%, top 98.4% and 97.5% | met, in CI |
+| Mutants | 26 of 30, 14 of 20 | tile 30 and 20, top 29 and 18; the same 3 top survivors | S49, S50 | tile 30 and 20, top 29 and 18; the same 3 top survivors (S41, S42) | tile 30 and 20, top 29 and 18 | same | met |
+| Core clock, setup at SS | 903 ps, 27 ps uncertainty, 5% OCV | tile +13.4 ps, top +24.5 ps | S49, S50 | tile +5.6 ps, top +24.5 ps (S41, S42) | +7.7, +24.5 | +10.9, +23.3 | met |
+| Hold at FF (and SS) | 8 ps uncertainty | tile +12.0 ps, top +7.2 ps | S49, S50 | tile +10.9 ps, top +7.2 ps (S41, S42) | +11.6, +7.2 | +11.6, +7.2 | met |
+| Port registers near their mean | 45.15 ps (5% of the period) | top 11.1 ps, tile 8.0 ps | S50, S49 | top 11.1 ps, tile 17.3 ps (S42, S41) | 11.1 ps | 11.2 ps | met |
+| Tile-to-tile and feeder-to-tile paths, flat | setup and hold at SS and FF | setup +253.8 ps (SS), hold +120.3 ps (FF) | F13 | setup +254.0 ps (SS), hold +120.4 ps (FF) (F12) | +261.1, +118.6 | +261.1, +121.0 | met |
+| Flat timing over all paths, both modes | setup and hold at SS and FF | setup +13.4 ps (SS), hold +7.2 ps (FF) | F13 | setup +5.6 ps (SS), hold +7.2 ps (FF) (F12) | +7.7, +7.2 | +10.9, +7.2 | met |
+| Clock insertion, flat | at most 595 ps | 450.1 ps (SS) | F13 | 450.1 ps (SS) (F12) | 450.1 ps | 436.4 ps | met |
+| Clock skew, flat | within 100 ps | 53.2 ps (SS), 42.5 ps (FF) | F13 | 56.3 ps (SS), 45.5 ps (FF) (F12) | 56.3, 45.3 ps | 42.6, 37.7 ps | met |
+| SLVT share | at most 25% of cells | top 0.2% (23 of 12,768), tile 4.0% (1,137 of 28,283) | C11 `check-final` | top 0.2% (23 of 12,768), tile 0.04% (10 of 27,291) (C10 `check-final`) | same | 0.2%, 0.03% | all pass |
+| Tile utilization | 58% | 55.7% of the core | S49, C11 | 55.5% of the core (S41, C10) | 57.7% | 57.5% | met |
+| Top utilization | 52% | west region 51.7%, corridor 1.1%, north strip 5.8% | C11 | west region 51.7%, corridor 1.1%, north strip 5.8% (C10) | same | 51.6% | all pass |
+| Channels | at most 10 um | 4.944 um, east 5.136 um | C11 | 4.944 um, east 5.136 um (C10) | same | same | all pass |
+| Tile pin pairs aligned | within one track | 1,085 pairs at 0 tracks | C11 `check-alignment` | 1,085 pairs at 0 tracks (C10 `check-alignment`) | same | same | all pass |
+| Tile-to-tile nets routed under 15 um | every net | longest 4.968 um | C11 `check-alignment` | longest 4.968 um (C10 `check-alignment`) | same | same | all pass |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.30%, top 2.21% | S49, S50 | tile 0.39%, top 2.21% (S41, S42) | 0.41%, 2.21% | 0.41%, 2.21% | met |
+| DRC, LVS | sign-off | no marker beyond the stock blocks' rules, LVS clean, both levels | S49, S50 | no marker beyond the stock blocks' rules, LVS clean, both levels (S41, S42) | same | same | met |
+| Scan shift through every chain | every chain at its length | tile chains of 1,231 and 1,232, top chains unchanged, all 19 pass | C11 `scan-shift` | tile chains of 1,453 and 1,457, top chains 16 and 17 of 1,287 and 18 of 106, all 19 pass (C10 `scan-shift`) | same | 1,453 and 1,453; 1,286, 1,286, 106 | all pass |
+| Four-state reset | no unknown control output | 3 of 3 cases pass on the release 1.3 RTL | C11 `reset-xcheck` | 3 of 3 cases pass on the patched RTL (C10 `reset-xcheck`) | same | 3 of 3 | all pass |
+| Frozen parts | release 1.3: the tile's ports, pins, pin order and outline; the top's netlist, placement, clock tree, base layers and pins | kept: tile S49 and top S50 `frozen`; the top's own cells 0 moved, removed or added | S49, S50 | release 1.2: none moved, removed or added, 18,681 tile cells resized (S41, S42) | release 1.1: 0 moved, 76 and 20 added | n/a | met |
+| Sign-off of every level from one clean rebuild | SIGNOFF PASS | not run yet for release 1.3; first build: tile SIGNOFF OPEN on its area goal (S49), top SIGNOFF OPEN (29 passed; open only through the tile's area goal) (S50) | S49, S50 | R21: tile SIGNOFF PASS (S41, `--release` S44), top SIGNOFF OPEN on its power goal (S42, `--release` S45 FAIL on the power goal alone) | R20 and R21: all four configurations | R18, R21: both | **open** |
 
 Release 1.1's ECO adds to each tile the function's 62 cells (four scan flip-flops, one
 clock gate, the address decode and gate enable in four gates, five NOR2 gates
@@ -149,13 +188,26 @@ configurations and record (S32, S35), and its clean rebuild R21 with all
 three releases: the six sign-off runs (S37 to S42, every verdict PASS but
 the release 1.2 top's OPEN on power), the own checks of every release (C8
 to C10), the flat timing (F10 to F12), the hand-offs, and the tile's
-`--release` run (S44, SIGNOFF PASS).
+`--release` run (S44, SIGNOFF PASS). Release 1.3's analysis and plan with
+its review rows (LP-1 to LP-7), lane patch with its bench, coverage and
+mutants in CI, tile flow, sign-off configurations, first build (E31) and
+recorded sign-off runs (S49, S50), own checks (C11) and hand-off rules.
 
 The outline is fixed: the tile is 57.456 x 116.1 um, tiles stand at
 x = 63.36 + 62.4k um, and the die is 562.752 x 122.88 um.
 
 Open:
 
+- Release 1.3 has not had its clean rebuild: `make signoff` of all four
+  releases from a clean checkout, and the `--release` runs of its two
+  levels on that build. Its figures come from its first build (E31).
+- Release 1.3's tile cell area is 3,663.8 um2 against at most 3,645.8 um2
+  (S49, +0.5%, listed in `signoff/pending`), so its tile sign-off is OPEN.
+  Timing-driven global placement's repair took the tile from 2,113
+  synthesis buffers to 3,471 (release 1.0's fell from 2,289 to 1,480), and
+  the flavour choice kept 14,492 cells at narrower twins against 17,503 with
+  six partial sums (3,651.2 um2, S46). One attempt, removing the synthesis
+  buffers before placement (E28), stopped in scan stitching.
 - Release 1.2's top power is 121.89 mW against its target of 120.0 mW (S42
   in R21, SIGNOFF OPEN, listed in `signoff/pending`). Eight tiles at 11.92 mW, the
   SRAMs' fixed 22.4 mW and the top's own 4.1 mW add up to it; the top needs
@@ -182,6 +234,18 @@ Open:
 
 These weaknesses and limits stand:
 
+- Release 1.3's tile is a new layout, so its view moved at every port group
+  (up to 137.9 ps of setup at SS, integration notes). The top's scan input
+  to the far tile missed by 3.6 ps on the first build (S48) until the
+  tile's scan-input hold cells took their LVT twins (E31); the top then
+  passes with +24.5 ps over all paths.
+- Release 1.3's repairs took 1,137 SLVT cells in the tile (4.0%, under the
+  25% limit), and its flavour choice swapped 14,492 cells, fewer than
+  release 1.2's 18,681, because the four-sum lane has less setup slack.
+- Release 1.3's lane was compared with release 1.1's by the locked bench
+  at both levels and, during the plan's review, by a lockstep simulation of
+  the two lanes over 200,000 cycles that is not kept in the repository.
+
 - The SRAMs have typical-only views and no layout, so every figure on a path
   through an SRAM is an estimate, and the top's power may count their 10 mW
   twice (Liberty and the limits' macro figure).
@@ -205,18 +269,19 @@ These weaknesses and limits stand:
 ## Building and testing
 
 The test command is `make -j3 ci`, which `.ci/run` calls. It runs the model's
-tests; the bench, coverage and mutants at both levels of both releases through
-`signoff` (release 1.1 on the patched copy of the sources), and the lock and
-design checks of release 1.2's configurations, whose design files and bench
-are release 1.1's; the tile flow
-through global placement with its constraint checks in both modes; the
+tests; the bench, coverage and mutants at both levels of releases 1.0, 1.1
+and 1.3 through `signoff` (releases 1.1 and 1.3 on their patched copies of
+the sources), and the lock and design checks of release 1.2's
+configurations, whose design files and bench are release 1.1's; the tile
+flow through global placement with its constraint checks in both modes; the
 floorplan and scan check of the placed tile (and one run of it that must
 fail); the early sign-off runs of the tile on its placed database and of the
-top on its synthesized netlist, and of both release 1.1 levels on their
-synthesized netlists; and the equivalence proofs of the top's mutant
-survivors. From a clean clone of commit 6488577 with an empty home and build
-folder it passed in 10 minutes 18 seconds on 15 cores, with no other run on
-the machine (one run).
+top on its synthesized netlist, and of the release 1.1 and 1.3 levels on
+their synthesized netlists; and the equivalence proofs of the top's mutant
+survivors. From a clean clone of commit 0711235 with an empty home and build
+folder it passed in 22 minutes 5 seconds on 15 cores, while a tile ECO and a
+top sign-off ran beside it (one run); commit 6488577, before release 1.3's
+checks joined, passed in 10 minutes 18 seconds with no other run.
 
 `make` builds both levels of release 1.0 to GDS and collects the hand-off
 views (GDS, LEF, Liberty per corner, netlists, SPEF and SDC) in
@@ -227,10 +292,15 @@ tile's swap, routing and restore stages, its GDS and views, and the top's GDS
 with the new tiles. `make handoff-polarity` and `make handoff-recovery`
 collect release 1.1's and 1.2's views, the same kinds as release 1.0's, with
 their manifests in `build/handoff_1_1/` and `build/handoff_1_2/`. `make
-signoff` does all of that from a clean checkout, runs `signoff` on the six
-configurations (`dpd_tile`, `abancay_dpd`, `dpd_tile_polarity`,
-`abancay_dpd_polarity`, `dpd_tile_recovery`, `abancay_dpd_recovery`) and the
-project's own checks on all three releases, each as soon as its inputs
+lowpower` builds release 1.3: its tile from the sources with both patches,
+through its own synthesis, placement, clock tree, flavour choice, routing,
+two ECO rounds, GDS and views, and the top's GDS with the new tiles; `make
+handoff-lowpower` collects its views in `build/handoff_1_3/`. `make
+signoff` does all of that from a clean checkout, runs `signoff` on the
+eight configurations (`dpd_tile`, `abancay_dpd`, `dpd_tile_polarity`,
+`abancay_dpd_polarity`, `dpd_tile_recovery`, `abancay_dpd_recovery`,
+`dpd_tile_lowpower`, `abancay_dpd_lowpower`) and the project's own checks
+on all four releases, each as soon as its inputs
 exist, and fails if any of them fails (their exit codes are in
 `build/status/`). A sign-off verdict of OPEN, whose open item the pending
 list names, exits with 0, so read the verdict lines too. R21, the run of all
@@ -248,7 +318,9 @@ session with smaller clock leaves and RVT clock cells (E17).
 | `make signoff-tile-polarity`, `make signoff-top-polarity`, `make own-checks-polarity` | the same runs for release 1.1 |
 | `make recovery-tile`, `make recovery-top` | release 1.2: the tile's swap ECO on its release 1.1 database with its GDS and views, and the top's GDS with the new tiles |
 | `make signoff-tile-recovery`, `make signoff-top-recovery`, `make own-checks-recovery` | the same runs for release 1.2 |
-| `make power-breakdown` | power by unit, cell and flavour of releases 1.1 and 1.2 from their sign-off runs |
+| `make lowpower-tile`, `make lowpower-top` | release 1.3: the tile from its own synthesis to GDS and views, and the top's GDS with the new tiles |
+| `make signoff-tile-lowpower`, `make signoff-top-lowpower`, `make own-checks-lowpower` | the same runs for release 1.3 |
+| `make power-breakdown`, `make power-breakdown-lowpower` | power by unit, cell and flavour of releases 1.1 and 1.2, and of release 1.3, from their sign-off runs |
 | `make own-checks` | floorplan and scan targets on the routed levels, tile-to-tile alignment and net length, flat timing in both modes with clock insertion and skew, scan shift and the four-state reset simulation |
 | `make mutant-proofs` | equivalence proofs of the top's three mutant survivors |
 | `make function`, `make early` | bench, coverage and mutants, and the early runs, through `signoff` (`function-polarity`, `early-polarity` for release 1.1) |
@@ -276,7 +348,8 @@ product and is never committed.
 | `flow/` | synthesis, floorplan, pins, grid, placement, clock trees, routing, ECO, fill, GDS and views by level |
 | `eco/polarity/` | release 1.1: the patch of the RTL, bench and model, the ECO scripts of both levels, their design files and make rules |
 | `eco/recovery/` | release 1.2: the swap, routing, restore and fill scripts of the tile, the picture script and make rules |
-| `scripts/` | the project's own checks, the power breakdown, the integration tables and the clock what-if (E17) |
+| `eco/lowpower/` | release 1.3: the lane patch, the tile's clock tree, flavour choice, repair, second ECO round and fill scripts, design files, make and hand-off rules |
+| `scripts/` | the project's own checks, the power breakdown, the integration tables, the clock what-if (E17) and the placed power estimate |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, plan, review table, integration notes, test scripts |
 | `runs/` | run table, records, report excerpts, layout pictures and the sign-off record |
