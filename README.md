@@ -278,10 +278,10 @@ floorplan and scan check of the placed tile (and one run of it that must
 fail); the early sign-off runs of the tile on its placed database and of the
 top on its synthesized netlist, and of the release 1.1 and 1.3 levels on
 their synthesized netlists; and the equivalence proofs of the top's mutant
-survivors. From a clean clone of commit 0711235 with an empty home and build
-folder it passed in 22 minutes 5 seconds on 15 cores, while a tile ECO and a
-top sign-off ran beside it (one run); commit 6488577, before release 1.3's
-checks joined, passed in 10 minutes 18 seconds with no other run.
+survivors. From a clean clone of commit 7798450 with an empty home and build
+folder it passed in 13 minutes 54 seconds on 15 cores with no other run on
+the machine (one run); 0711235 passed in 22 minutes 5 seconds while a tile
+ECO and a top sign-off ran beside it.
 
 `make` builds both levels of release 1.0 to GDS and collects the hand-off
 views (GDS, LEF, Liberty per corner, netlists, SPEF and SDC) in
