@@ -206,8 +206,12 @@ Open:
   Timing-driven global placement's repair took the tile from 2,113
   synthesis buffers to 3,471 (release 1.0's fell from 2,289 to 1,480), and
   the flavour choice kept 14,492 cells at narrower twins against 17,503 with
-  six partial sums (3,651.2 um2, S46). One attempt, removing the synthesis
-  buffers before placement (E28), stopped in scan stitching.
+  six partial sums (3,651.2 um2, S46). Removing the synthesis buffers before
+  placement stopped in scan stitching (E28), since both scan outputs then
+  shared one tie net. Keeping the buffers that drive ports (E32, placement
+  only) placed the tile at 3,511 um2 against 3,638 um2, with a placed power
+  estimate of 10.20 mW against 10.78 mW; its routed build and sign-off are
+  the next attempt.
 - Release 1.2's top power is 121.89 mW against its target of 120.0 mW (S42
   in R21, SIGNOFF OPEN, listed in `signoff/pending`). Eight tiles at 11.92 mW, the
   SRAMs' fixed 22.4 mW and the top's own 4.1 mW add up to it; the top needs
