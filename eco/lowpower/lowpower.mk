@@ -52,7 +52,7 @@ $(LP_TILE)/synth.v: $(LP)/stamps/tile_synth | $(LP_SYNTH_LIB) $(LP_CELL_LIB)
 	$(YOSYS) -q -l $(LP_TILE)/logs/1_synth.log -c flow/common/synth.tcl
 	mv $@.tmp $@
 
-$(LP)/stamps/tile_floorplan: $(LP_TILE)/synth.v $(TILE_FLOORPLAN) $(LIB_SS) $(LIB_FF) FORCE
+$(LP)/stamps/tile_floorplan: $(LP_TILE)/synth.v $(TILE_FLOORPLAN) eco/lowpower/unbuffer.tcl $(LIB_SS) $(LIB_FF) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- "$(TILE_WIDTH) $(TILE_HEIGHT)" "$(TILE_M5_STRAP)" "$(TILE_M6_STRAP)" vt="$(FLOW_VT)" $(LP_SCAN)
 
 $(LP_TILE)/1_floorplan.odb: $(LP)/stamps/tile_floorplan
@@ -60,8 +60,10 @@ $(LP_TILE)/1_floorplan.odb: $(LP)/stamps/tile_floorplan
 	$(LP_TILE_ENV) $(TILE_ODB) -log $(LP_TILE)/logs/2_1_floorplan.log flow/tile/floorplan.tcl
 	STAGE_IN=$(LP_TILE)/1_1_outline.odb STAGE_OUT=$(LP_TILE)/1_2_pins.odb \
 	$(LP_TILE_ENV) $(TILE_PY) flow/tile/pin_order.py 2>&1 | tee $(LP_TILE)/logs/2_2_pins.log
-	STAGE_IN=$(LP_TILE)/1_2_pins.odb STAGE_OUT=$@.tmp SCAN_ENABLE=scan_en $(LP_SCAN) \
+	STAGE_IN=$(LP_TILE)/1_2_pins.odb STAGE_OUT=$(LP_TILE)/1_3_scan.odb SCAN_ENABLE=scan_en $(LP_SCAN) \
 	$(TILE_PY) flow/common/scan_swap.py 2>&1 | tee $(LP_TILE)/logs/2_3_scan_swap.log
+	STAGE_IN=$(LP_TILE)/1_3_scan.odb STAGE_OUT=$@.tmp \
+	$(TILE_ODB) -log $(LP_TILE)/logs/2_4_unbuffer.log eco/lowpower/unbuffer.tcl
 	mv $@.tmp $@
 
 $(LP)/stamps/tile_pdn: $(LP_TILE)/1_floorplan.odb $(TILE_PDN) FORCE
