@@ -1,7 +1,7 @@
 # Tile fill and final database of release 1.3
 
 source flow/common/platform.tcl
-read_stage $::env(TILE_BUILD)/5_4_eco.odb
+read_stage $::env(TILE_BUILD)/5_5_eco.odb
 set build $::env(TILE_BUILD)
 
 # Fill every row gap, which the kit's deck needs for continuous wells.

@@ -128,16 +128,25 @@ $(LP_TILE)/5_3_eco.odb: $(LP)/stamps/tile_eco
 	$(LP_TILE_ENV) $(TILE_ODB) -log $(LP_TILE)/logs/6_3_eco.log flow/tile/eco.tcl
 
 # A second round of the same ECO, with more setup margin, since the first
-# round's rerouted nets cost setup again.
+# round's rerouted nets cost setup again. It first splits any clock leaf whose
+# registers see more than LP_LEAF_SLEW ps at SS on the routed wires.
 LP_ECO_SETUP_MARGIN ?= 15
 
 $(LP)/stamps/tile_eco2: $(LP_TILE)/5_3_eco.odb eco/lowpower/eco.tcl $(TILE_ECO) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- setup=$(LP_ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN) slew=$(ECO_SLEW_MARGIN)
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- setup=$(LP_ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN) slew=$(ECO_SLEW_MARGIN) leaf_slew=$(LP_LEAF_SLEW)
 
 $(LP_TILE)/5_4_eco.odb: $(LP)/stamps/tile_eco2
-	ECO_SETUP_MARGIN=$(LP_ECO_SETUP_MARGIN) $(LP_TILE_ENV) $(TILE_ODB) -log $(LP_TILE)/logs/6_4_eco.log eco/lowpower/eco.tcl
+	ECO_SETUP_MARGIN=$(LP_ECO_SETUP_MARGIN) LP_LEAF_SLEW=$(LP_LEAF_SLEW) $(LP_TILE_ENV) $(TILE_ODB) -log $(LP_TILE)/logs/6_4_eco.log eco/lowpower/eco.tcl
 
-$(LP)/stamps/tile_final: $(LP_TILE)/5_4_eco.odb eco/lowpower/final.tcl flow/common/platform.tcl FORCE
+# A third round on the second round's extraction, for the registers whose
+# clock the leaf split moved.
+$(LP)/stamps/tile_eco3: $(LP_TILE)/5_4_eco.odb eco/lowpower/eco3.tcl $(TILE_ECO) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- setup=$(LP_ECO_SETUP_MARGIN) hold=$(ECO_HOLD_MARGIN) slew=$(ECO_SLEW_MARGIN)
+
+$(LP_TILE)/5_5_eco.odb: $(LP)/stamps/tile_eco3
+	ECO_SETUP_MARGIN=$(LP_ECO_SETUP_MARGIN) $(LP_TILE_ENV) $(TILE_ODB) -log $(LP_TILE)/logs/6_5_eco.log eco/lowpower/eco3.tcl
+
+$(LP)/stamps/tile_final: $(LP_TILE)/5_5_eco.odb eco/lowpower/final.tcl flow/common/platform.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(LP_TILE)/final.odb $(LP_TILE)/final.def $(LP_TILE)/final.v &: $(LP)/stamps/tile_final
