@@ -282,6 +282,23 @@ in RVT they would save 0.03 mW and make the tile's clock arrive 16 to 22
 ps later at TT (E17), which the top's tree, balanced to release 1.2's tile,
 would have to absorb.
 
+**Synthesis buffers between cells.** Timing-driven global placement's
+repair buffers the same nets again, and with them took the four-sum tile
+from 2,113 synthesis buffers to 3,471 (E30), which left its cell area
+0.5% over the goal. The flow removes every synthesis buffer whose input and
+output nets touch no port (1,909 of 2,113) after the scan swap, and keeps
+the 204 on port nets, since removing those joined both scan outputs on one
+tie net (E28). E32 placed the tile at 3,511 um2 and 10.20 mW estimated,
+against 3,638 um2 and 10.78 mW.
+
+**Clock leaves on routed wires.** The tree step sizes each leaf on
+estimated wires. With the buffers removed (E33), one leaf's registers
+spread over 47 um and the farthest saw 64.1 ps at TT, over the 60 ps limit.
+The second ECO round therefore splits any leaf whose registers see more
+than 70 ps at SS on the routed parasitics: its far group moves to a new
+BUFx4, driven from the leaf's own input net, and a third round repairs
+the timing that this moves (E34, E35).
+
 **Not changed.** The symbol window's broadcast buffers (0.93 mW) feed the
 six lanes from the feedthrough registers. A register copy of the window in
 each lane would need a pipeline stage, and latency stays 13. The
@@ -304,6 +321,8 @@ choice
 Four partial sums                   -0.55 mW placed (E27)   ``scripts/placed_power.tcl``
 Tile                                about 11.1 mW           11.32 mW, S49 (E31)
 Top, eight tiles                    about 115.5 mW          117.09 mW, S50
+Synthesis buffers between cells     10.20 mW placed, about  10.70 mW and 3,535.5 um2, S55 (E36,
+removed                             3,540 um2 (E32)         clean rebuild R22)
 ==================================  ======================  =========================================
 
 The tile's sign-off holds it to the locked limits, to 11.5 mW and to

@@ -26,8 +26,8 @@ abancay_dpd_lowpower,exceptions,18
 abancay_dpd_lowpower,hold_slack_ns,0.007193
 abancay_dpd_lowpower,max_delays_ns,0.903
 abancay_dpd_lowpower,period_ns,0.903
-abancay_dpd_lowpower,power_mw,117.09
-abancay_dpd_lowpower,setup_slack_ns,0.024464
+abancay_dpd_lowpower,power_mw,112.104
+abancay_dpd_lowpower,setup_slack_ns,0.016973
 abancay_dpd_lowpower,synth_cells,11143
 abancay_dpd_lowpower,timed_endpoints,14772
 abancay_dpd_lowpower,wire_length_um,94279.4
@@ -81,18 +81,18 @@ dpd_tile,wire_length_um,160440
 dpd_tile_lowpower,bench_cycles,10061
 dpd_tile_lowpower,bench_latency_cycles,13
 dpd_tile_lowpower,bench_symbols_per_cycle,48
-dpd_tile_lowpower,cell_area_um2,3663.82
+dpd_tile_lowpower,cell_area_um2,3535.49
 dpd_tile_lowpower,core_area_um2,6639.62
 dpd_tile_lowpower,die_area_um2,6670.64
 dpd_tile_lowpower,excepted_endpoints,0
 dpd_tile_lowpower,exceptions,2
-dpd_tile_lowpower,hold_slack_ns,0.012049
+dpd_tile_lowpower,hold_slack_ns,0.012029
 dpd_tile_lowpower,period_ns,0.903
-dpd_tile_lowpower,power_mw,11.3211
-dpd_tile_lowpower,setup_slack_ns,0.013364
+dpd_tile_lowpower,power_mw,10.698
+dpd_tile_lowpower,setup_slack_ns,0.002862
 dpd_tile_lowpower,synth_cells,25754
 dpd_tile_lowpower,timed_endpoints,10608
-dpd_tile_lowpower,wire_length_um,154966
+dpd_tile_lowpower,wire_length_um,144501
 dpd_tile_polarity,bench_cycles,10061
 dpd_tile_polarity,bench_latency_cycles,13
 dpd_tile_polarity,bench_symbols_per_cycle,48
