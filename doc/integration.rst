@@ -18,9 +18,9 @@ lane holds fewer pipeline registers, and the tile is synthesized, placed,
 clocked and routed again inside the same outline, pins and pin order. Its
 ports, pins, registers seen at the ports and function are release 1.2's,
 and the top's own cells and wires are release 1.2's. The figure tables below
-come from its first build, judged by S49 (tile, SIGNOFF OPEN with its area
-goal open) and S50 (top), and its flat timing F13, as their header names
-them. Release 1.2 is release 1.1 with less power (Abancay-DPD Release 1.2):
+come from its clean rebuild R22, judged by ``make signoff``'s S65 (tile)
+and S66 (top), both SIGNOFF PASS with the figures of the recorded runs S55
+and S56, and its flat timing F17, as their header names them. Release 1.2 is release 1.1 with less power (Abancay-DPD Release 1.2):
 logic cells of the tile take cheaper twins of the same function in place,
 and the tile is routed again on its placement; its figures come from its
 clean rebuild R21 (S41, S42, F12). R21 rebuilt and signed off releases
@@ -298,7 +298,7 @@ Scan
 gate passes the clock, and the 19 chains shift at up to 100 MHz on ``clk`` and
 ``reg_clk``, which must both pulse. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``. The lengths are those of the routed levels, which the scan
-shift simulation shifted in runs C4, C6 and C11. Release 1.1 added four
+shift simulation shifted in runs C4, C6, C11 and C15. Release 1.1 added four
 flops to each tile's second chain and one to each of the top's ``clk``
 chains. Release 1.2 kept release 1.1's chains, and release 1.3's tile has
 447 registers fewer and chains of its own.
@@ -324,28 +324,30 @@ Both levels of releases 1.0 and 1.1 are signed off in the clean rebuild R21
 and every own check passes on all three releases (C8, C9, C10), flat timing
 over all paths in both modes at SS and FF included (F10, F11, F12).
 
-Release 1.3 is not yet signed off. Its tile is SIGNOFF OPEN (S49), with
-every check passed and its cell area (3,663.8 um2 against 3,645.8 um2)
-listed in ``signoff/pending``. Its top is SIGNOFF OPEN, and its only open item is the tile's run, which its ``levels`` check reads (S50, 117.09 mW
-against 120.0 mW). The clean rebuild of all four releases that decides it
-has not been run yet.
+Release 1.3 is signed off at both levels in the clean rebuild R22: the
+tile by S55 (SIGNOFF PASS, 10.70 mW, 3,535.5 um2) and its ``--release`` run
+S57, the top by S56 (SIGNOFF PASS, 112.10 mW against 120.0 mW) and its
+``--release`` run S58 (SIGNOFF PASS, 31 passed). ``make signoff`` in the same build
+judged all eight configurations again (S59 to S66) and ran the own checks
+of all four releases (C12 to C15).
 
 ``make handoff-lowpower`` collects release 1.3's views in
 ``build/handoff_1_3/``, with the same names and kinds as release 1.0's and a
 manifest that names its sign-off runs. The chip must take the new tile GDS,
 LEF, Liberty, netlist and SPEF together with the new top GDS and Liberty,
 because the tile is a new layout and netlist. Its outline, pin shapes and
-pin order are release 1.2's (``frozen`` in S49), so the LEF abstract is
+pin order are release 1.2's (``frozen`` in S55), so the LEF abstract is
 unchanged in its pins. Its Liberty arcs change at every port group: at SS
-the symbol inputs' setup falls by up to 137.9 ps and the coefficient
-chain's rises by up to 76.3 ps, and the symbol outputs' clock-to-output
-rises by up to 110.9 ps while the DAC codes' falls by up to 23.8 ps. Every
+the symbol inputs' setup falls by up to 81.6 ps and the coefficient
+chain's rises by up to 94.8 ps, the scan inputs' by up to 81.7 ps, and the
+symbol outputs' clock-to-output rises by up to 100.1 ps while the DAC
+codes' falls by up to 28.0 ps. Every
 change stays inside the tile's port budgets, and the top's sign-off and the
 flat timing read the new views and netlist. ``runs/reports/lowpower_tile_views.txt``
 gives every port group at SS and FF. The tile's clock arrives at its
-registers 159.4 ps after its pin at SS on average (S49), against 158.9 ps in
-release 1.2 (S41), and its clock pin's tree arcs moved by under 10 ps, so
-the top's clock tree is unchanged.
+registers 157.9 ps after its pin at SS on average (S55), against 158.9 ps in
+release 1.2 (S41), and its clock pin's tree arcs moved by under 9 ps (6.8 ps
+at SS, 8.3 ps at FF), so the top's clock tree is unchanged.
 
 The tile's scan chains are new: 1,231 and 1,232 flops where release 1.2 had
 1,453 and 1,457, so the chip's scan patterns for the tiles must be

@@ -323,6 +323,7 @@ Tile                                about 11.1 mW           11.32 mW, S49 (E31)
 Top, eight tiles                    about 115.5 mW          117.09 mW, S50
 Synthesis buffers between cells     10.20 mW placed, about  10.70 mW and 3,535.5 um2, S55 (E36,
 removed                             3,540 um2 (E32)         clean rebuild R22)
+Top, eight such tiles               about 111 mW            112.10 mW, S56
 ==================================  ======================  =========================================
 
 The tile's sign-off holds it to the locked limits, to 11.5 mW and to

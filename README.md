@@ -27,27 +27,33 @@ parasitics. The analysis, the trials (E18 to E29) and the method are in the
 power recovery plan (`doc/power_recovery.rst`), and the release note is
 `doc/release_1_3.rst`.
 
-Release 1.3's figures come from its first build at commit 0711235 (E31, the
-tile built by `make` at `NUM_THREADS=8`), judged by S49 (tile) and S50 (top)
-with `--record`, F13 (flat timing) and C11 (own checks). The clean rebuild
-of all four releases that decides release 1.3 has not been run yet, and
-the `--release` runs of its two levels neither.
+The tile flow also removes the synthesis buffers between cells before
+placement, so that timing-driven placement's repair does not buffer the same
+nets twice, and its second ECO round splits any clock leaf whose registers
+see more than 70 ps of clock slew at SS on the routed wires, followed by a
+third round.
+
+Release 1.3's figures come from the clean rebuild R22: a fresh clone under
+`/work`, an empty build folder and an empty home, `NUM_THREADS=8`. R22
+built the layouts of all four releases from dc5f04e; the clone was then
+fast-forwarded to 79eb048 (the clock leaf split, which rebuilt the release
+1.3 tile from its second ECO round) and to 93dead3 (run records only), and
+the same build was judged: S55 (tile) and S56 (top) with `--record`, the
+`--release` runs S57 (tile) and S58 (top), and `make signoff` of all eight
+configurations with the own checks of all four releases (S59 to S66, C12
+to C15). The commits after 93dead3 change only documents and run records.
 
 | Level | Power at TT, release 1.2 | Release 1.3 | Target | Cell area, 1.2 | 1.3 | Sign-off |
 |---|---|---|---|---|---|---|
-| Tile | 11.92 mW (S41) | 11.32 mW, -5.0% (S49) | at most 11.5 mW, met | 3,645.8 um2 | 3,663.8 um2 (S49) against at most 3,645.8, **missed** | S49 SIGNOFF OPEN (27 passed; area goal open) |
-| Top | 121.89 mW (S42) | 117.09 mW (S50) | at most 120.0 mW, met | 2,096.6 um2 own | 2,096.6 um2 own (S50) | S50 SIGNOFF OPEN (29 passed; open only through the tile's area goal) |
+| Tile | 11.92 mW (S41) | 10.70 mW, -10.2% (S55) | at most 11.5 mW, met | 3,645.8 um2 | 3,535.5 um2 (S55), met | S55 SIGNOFF PASS (28 passed); `--release` S57 PASS |
+| Top | 121.89 mW (S42) | 112.10 mW, -8.0% (S56) | at most 120.0 mW, met | 2,096.6 um2 own | 2,096.6 um2 own (S56) | S56 SIGNOFF PASS (30 passed); `--release` S58 PASS (31 passed) |
 
-The top meets its power target: eight tiles at 11.32 mW give 90.6 mW, the
-four SRAMs a fixed 22.4 mW and the top's own cells 4.1 mW, 117.09 mW in
-all. The tile meets its own 11.5 mW, with setup +13.4 ps and hold +12.0 ps,
-and its clock reaches its registers 159.4 ps after its pin at SS against
-158.9 ps in release 1.2, so the top's clock tree and balance are kept. Its
-cell area, 3,663.8 um2, misses the goal of at most 3,645.8 um2 by 0.5%,
-which stands in `signoff/pending`, so the tile's sign-off is OPEN and the
-top's is OPEN through its `levels` check, with every other check passed at
-both levels. Release 1.3 is therefore not signed off, and its clean rebuild
-and `--release` runs are still to run.
+The top meets its power target: eight tiles at 10.70 mW give 85.6 mW, the
+four SRAMs a fixed 22.4 mW and the top's own cells 4.1 mW, 112.10 mW in
+all. The tile meets its own 11.5 mW and its area goal, with setup +2.9 ps
+and hold +12.0 ps, and its clock reaches its registers 157.9 ps after its
+pin at SS against 158.9 ps in release 1.2, so the top's clock tree and
+balance are kept (top setup +17.0 ps, hold +7.2 ps).
 
 ## Release 1.2
 
@@ -106,18 +112,18 @@ and for the `--release` runs of release 1.1 (S29, S30). R21 rebuilt releases
 
 | Release | Commit of its sources | Rebuild | Tile sign-off | Top sign-off | Own checks |
 |---|---|---|---|---|---|
-| 1.3, tile implemented again for power | 0711235 | not run yet; first build E31 | S49 OPEN (27 passed), 11.32 mW, area goal open | S50 SIGNOFF OPEN (29 passed; open only through the tile's area goal), 117.09 mW | C11, all pass |
-| 1.2, power recovery | d77c16a (rebuilt at 3bdb894) | R21, 2 h 56 min | S41 PASS (29 passed), 11.92 mW; `--release` S44 PASS | S42 OPEN (30 passed), 121.89 mW against 120.0; `--release` S45 FAIL on the power goal alone | C10, all pass |
-| 1.1, polarity ECO | 5732afe | R20, 2 h 22 min | S27 PASS (29 passed), `--release` S29 PASS | S28 PASS (31 passed), `--release` S30 PASS | C6, all pass |
-| 1.0 | ab76617 | R18, 1 h 35 min | S15 PASS (28 passed), `--release` S19 PASS | S16 PASS (30 passed), `--release` S20 PASS | C3, all pass |
+| 1.3, tile implemented again for power | 79eb048 (rebuilt at 93dead3) | R22 | S55 PASS (28 passed), 10.70 mW, 3,535.5 um2; `make signoff` S65 PASS (29 passed); `--release` S57 PASS | S56 PASS (30 passed), 112.10 mW; `make signoff` S66 PASS (31 passed); `--release` S58 PASS (31 passed) | C15, all pass |
+| 1.2, power recovery | d77c16a (rebuilt at 3bdb894) | R21, 2 h 56 min; R22 again (S63, S64, C14: same verdicts and figures) | S41 PASS (29 passed), 11.92 mW; `--release` S44 PASS | S42 OPEN (30 passed), 121.89 mW against 120.0; `--release` S45 FAIL on the power goal alone | C10, all pass |
+| 1.1, polarity ECO | 5732afe | R20, 2 h 22 min; R21 and R22 again (S61, S62, C13) | S27 PASS (29 passed), `--release` S29 PASS | S28 PASS (31 passed), `--release` S30 PASS | C6, all pass |
+| 1.0 | ab76617 | R18, 1 h 35 min; R21 and R22 again (S52, S53, S59, S60, C12) | S15 PASS (28 passed), `--release` S19 PASS | S16 PASS (30 passed), `--release` S20 PASS | C3, all pass |
 
 Release 1.0's figures stand in the run table (`runs/index.rst`, R18, S15 to
 S20, F5, C3) and in its release note (`doc/release.rst`).
 
 ## Targets and results
 
-Release 1.3's figures come from its first build at commit 0711235 and the
-runs named in each row (E31, S49, S50, F13, C11); release 1.2's from the
+Release 1.3's figures come from the clean rebuild R22 (design files of
+79eb048) and the runs named in each row (S55, S56, F17, C15); release 1.2's from the
 clean rebuild R21 of commit 3bdb894, release 1.1's from the clean rebuild
 R20 of commit 5732afe (R21 repeats them), and release 1.0's from R18 of
 ab76617 (records in `runs/index.rst`). The state is release 1.3's. Figures
@@ -125,34 +131,34 @@ that cross an SRAM rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Required | Release 1.3 | Run | Release 1.2 (R21) | Release 1.1 (R20) | Release 1.0 (R18) | State |
 |---|---|---|---|---|---|---|---|
-| Power on the workload at TT, tile | release 1.3: at most 11.5 mW | 11.32 mW | S49 | 11.92 mW (S41) | 13.29 mW | 13.27 mW | met |
-| Power on the workload at TT, top | release 1.3: at most 120.0 mW | 117.09 mW (eight tiles at their own figure, SRAMs an estimate) | S50 | 121.89 mW (eight tiles at their own figure, SRAMs an estimate) (S42) | 132.8 mW | 132.6 mW | met |
-| Cell area, tile | release 1.3: at most 3,645.8 um2 | 3,663.8 um2 | S49 | 3,645.8 um2 (S41) | 3,795.0 um2 | 3,783.2 um2 | **missed**, pending |
-| Cell area, top's own cells | reported | 2,096.6 um2 | S50 | 2,096.6 um2 (S42) | 2,096.6 um2 | 2,093.9 um2 | reported |
-| Throughput | 48 symbols a cycle | 48.0 | S49, S50 (bench `workload`) | 48.0 (S41, S42 (bench `workload`)) | 48.0 | 48.0 | met |
-| Latency, constant | at most 18 cycles | 13, every word | S49, S50 | 13, every word (S41, S42) | 13 | 13 | met |
-| Bit-exact codes against the model, polarity included | every code | every bench item passes at each level | S49, S50 | every bench item passes at each level (S41, S42) | same | same | met |
-| Line and branch coverage | 90% | tile 100% and 100%, top 98.5% and 97.6% | S49, S50 | tile 100% and 100%, top 98.5% and 97.6% (S41, S42) | tile 100%, top 98.4% and 97.6% | tile 100%, top 98.4% and 97.5% | met, in CI |
-| Mutants | 26 of 30, 14 of 20 | tile 30 and 20, top 29 and 18; the same 3 top survivors | S49, S50 | tile 30 and 20, top 29 and 18; the same 3 top survivors (S41, S42) | tile 30 and 20, top 29 and 18 | same | met |
-| Core clock, setup at SS | 903 ps, 27 ps uncertainty, 5% OCV | tile +13.4 ps, top +24.5 ps | S49, S50 | tile +5.6 ps, top +24.5 ps (S41, S42) | +7.7, +24.5 | +10.9, +23.3 | met |
-| Hold at FF (and SS) | 8 ps uncertainty | tile +12.0 ps, top +7.2 ps | S49, S50 | tile +10.9 ps, top +7.2 ps (S41, S42) | +11.6, +7.2 | +11.6, +7.2 | met |
-| Port registers near their mean | 45.15 ps (5% of the period) | top 11.1 ps, tile 8.0 ps | S50, S49 | top 11.1 ps, tile 17.3 ps (S42, S41) | 11.1 ps | 11.2 ps | met |
-| Tile-to-tile and feeder-to-tile paths, flat | setup and hold at SS and FF | setup +253.8 ps (SS), hold +120.3 ps (FF) | F13 | setup +254.0 ps (SS), hold +120.4 ps (FF) (F12) | +261.1, +118.6 | +261.1, +121.0 | met |
-| Flat timing over all paths, both modes | setup and hold at SS and FF | setup +13.4 ps (SS), hold +7.2 ps (FF) | F13 | setup +5.6 ps (SS), hold +7.2 ps (FF) (F12) | +7.7, +7.2 | +10.9, +7.2 | met |
-| Clock insertion, flat | at most 595 ps | 450.1 ps (SS) | F13 | 450.1 ps (SS) (F12) | 450.1 ps | 436.4 ps | met |
-| Clock skew, flat | within 100 ps | 53.2 ps (SS), 42.5 ps (FF) | F13 | 56.3 ps (SS), 45.5 ps (FF) (F12) | 56.3, 45.3 ps | 42.6, 37.7 ps | met |
-| SLVT share | at most 25% of cells | top 0.2% (23 of 12,768), tile 4.0% (1,137 of 28,283) | C11 `check-final` | top 0.2% (23 of 12,768), tile 0.04% (10 of 27,291) (C10 `check-final`) | same | 0.2%, 0.03% | all pass |
-| Tile utilization | 58% | 55.7% of the core | S49, C11 | 55.5% of the core (S41, C10) | 57.7% | 57.5% | met |
-| Top utilization | 52% | west region 51.7%, corridor 1.1%, north strip 5.8% | C11 | west region 51.7%, corridor 1.1%, north strip 5.8% (C10) | same | 51.6% | all pass |
-| Channels | at most 10 um | 4.944 um, east 5.136 um | C11 | 4.944 um, east 5.136 um (C10) | same | same | all pass |
-| Tile pin pairs aligned | within one track | 1,085 pairs at 0 tracks | C11 `check-alignment` | 1,085 pairs at 0 tracks (C10 `check-alignment`) | same | same | all pass |
-| Tile-to-tile nets routed under 15 um | every net | longest 4.968 um | C11 `check-alignment` | longest 4.968 um (C10 `check-alignment`) | same | same | all pass |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.30%, top 2.21% | S49, S50 | tile 0.39%, top 2.21% (S41, S42) | 0.41%, 2.21% | 0.41%, 2.21% | met |
-| DRC, LVS | sign-off | no marker beyond the stock blocks' rules, LVS clean, both levels | S49, S50 | no marker beyond the stock blocks' rules, LVS clean, both levels (S41, S42) | same | same | met |
-| Scan shift through every chain | every chain at its length | tile chains of 1,231 and 1,232, top chains unchanged, all 19 pass | C11 `scan-shift` | tile chains of 1,453 and 1,457, top chains 16 and 17 of 1,287 and 18 of 106, all 19 pass (C10 `scan-shift`) | same | 1,453 and 1,453; 1,286, 1,286, 106 | all pass |
-| Four-state reset | no unknown control output | 3 of 3 cases pass on the release 1.3 RTL | C11 `reset-xcheck` | 3 of 3 cases pass on the patched RTL (C10 `reset-xcheck`) | same | 3 of 3 | all pass |
-| Frozen parts | release 1.3: the tile's ports, pins, pin order and outline; the top's netlist, placement, clock tree, base layers and pins | kept: tile S49 and top S50 `frozen`; the top's own cells 0 moved, removed or added | S49, S50 | release 1.2: none moved, removed or added, 18,681 tile cells resized (S41, S42) | release 1.1: 0 moved, 76 and 20 added | n/a | met |
-| Sign-off of every level from one clean rebuild | SIGNOFF PASS | not run yet for release 1.3; first build: tile SIGNOFF OPEN on its area goal (S49), top SIGNOFF OPEN (29 passed; open only through the tile's area goal) (S50) | S49, S50 | R21: tile SIGNOFF PASS (S41, `--release` S44), top SIGNOFF OPEN on its power goal (S42, `--release` S45 FAIL on the power goal alone) | R20 and R21: all four configurations | R18, R21: both | **open** |
+| Power on the workload at TT, tile | release 1.3: at most 11.5 mW | 10.70 mW | S55 | 11.92 mW (S41) | 13.29 mW | 13.27 mW | met |
+| Power on the workload at TT, top | release 1.3: at most 120.0 mW | 112.10 mW (eight tiles at their own figure, SRAMs an estimate) | S56 | 121.89 mW (eight tiles at their own figure, SRAMs an estimate) (S42) | 132.8 mW | 132.6 mW | met |
+| Cell area, tile | release 1.3: at most 3,645.8 um2 | 3,535.5 um2 | S55 | 3,645.8 um2 (S41) | 3,795.0 um2 | 3,783.2 um2 | met |
+| Cell area, top's own cells | reported | 2,096.6 um2 | S56 | 2,096.6 um2 (S42) | 2,096.6 um2 | 2,093.9 um2 | reported |
+| Throughput | 48 symbols a cycle | 48.0 | S55, S56 (bench `workload`) | 48.0 (S41, S42 (bench `workload`)) | 48.0 | 48.0 | met |
+| Latency, constant | at most 18 cycles | 13, every word | S55, S56 | 13, every word (S41, S42) | 13 | 13 | met |
+| Bit-exact codes against the model, polarity included | every code | every bench item passes at each level | S55, S56 | every bench item passes at each level (S41, S42) | same | same | met |
+| Line and branch coverage | 90% | tile 100% and 100%, top 98.5% and 97.6% | S55, S56 | tile 100% and 100%, top 98.5% and 97.6% (S41, S42) | tile 100%, top 98.4% and 97.6% | tile 100%, top 98.4% and 97.5% | met, in CI |
+| Mutants | 26 of 30, 14 of 20 | tile 30 and 20, top 29 and 18; the same 3 top survivors | S55, S56 | tile 30 and 20, top 29 and 18; the same 3 top survivors (S41, S42) | tile 30 and 20, top 29 and 18 | same | met |
+| Core clock, setup at SS | 903 ps, 27 ps uncertainty, 5% OCV | tile +2.9 ps, top +17.0 ps | S55, S56 | tile +5.6 ps, top +24.5 ps (S41, S42) | +7.7, +24.5 | +10.9, +23.3 | met |
+| Hold at FF (and SS) | 8 ps uncertainty | tile +12.0 ps, top +7.2 ps | S55, S56 | tile +10.9 ps, top +7.2 ps (S41, S42) | +11.6, +7.2 | +11.6, +7.2 | met |
+| Port registers near their mean | 45.15 ps (5% of the period) | top 11.1 ps, tile 14.5 ps | S56, S55 | top 11.1 ps, tile 17.3 ps (S42, S41) | 11.1 ps | 11.2 ps | met |
+| Tile-to-tile and feeder-to-tile paths, flat | setup and hold at SS and FF | setup +254.4 ps (SS), hold +125.9 ps (FF) | F17 | setup +254.0 ps (SS), hold +120.4 ps (FF) (F12) | +261.1, +118.6 | +261.1, +121.0 | met |
+| Flat timing over all paths, both modes | setup and hold at SS and FF | setup +2.9 ps (SS), hold +7.2 ps (FF) | F17 | setup +5.6 ps (SS), hold +7.2 ps (FF) (F12) | +7.7, +7.2 | +10.9, +7.2 | met |
+| Clock insertion, flat | at most 595 ps | 450.1 ps (SS) | F17 | 450.1 ps (SS) (F12) | 450.1 ps | 436.4 ps | met |
+| Clock skew, flat | within 100 ps | 56.7 ps (SS), 41.7 ps (FF) | F17 | 56.3 ps (SS), 45.5 ps (FF) (F12) | 56.3, 45.3 ps | 42.6, 37.7 ps | met |
+| SLVT share | at most 25% of cells | top 0.2% (23 of 12,768), tile 4.6% (1,239 of 26,756) | C15 `check-final` | top 0.2% (23 of 12,768), tile 0.04% (10 of 27,291) (C10 `check-final`) | same | 0.2%, 0.03% | all pass |
+| Tile utilization | 58% | 53.8% of the core | C15 | 55.5% of the core (S41, C10) | 57.7% | 57.5% | met |
+| Top utilization | 52% | west region 51.7%, corridor 1.1%, north strip 5.8% | C15 | west region 51.7%, corridor 1.1%, north strip 5.8% (C10) | same | 51.6% | all pass |
+| Channels | at most 10 um | 4.944 um, east 5.136 um | C15 | 4.944 um, east 5.136 um (C10) | same | same | all pass |
+| Tile pin pairs aligned | within one track | 1,085 pairs at 0 tracks | C15 `check-alignment` | 1,085 pairs at 0 tracks (C10 `check-alignment`) | same | same | all pass |
+| Tile-to-tile nets routed under 15 um | every net | longest 4.968 um | C15 `check-alignment` | longest 4.968 um (C10 `check-alignment`) | same | same | all pass |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.28%, top 2.21% | S55, S56 | tile 0.39%, top 2.21% (S41, S42) | 0.41%, 2.21% | 0.41%, 2.21% | met |
+| DRC, LVS | sign-off | no marker beyond the stock blocks' rules, LVS clean, both levels | S55, S56 | no marker beyond the stock blocks' rules, LVS clean, both levels (S41, S42) | same | same | met |
+| Scan shift through every chain | every chain at its length | tile chains of 1,231 and 1,232, top chains unchanged, all 19 pass | C15 `scan-shift` | tile chains of 1,453 and 1,457, top chains 16 and 17 of 1,287 and 18 of 106, all 19 pass (C10 `scan-shift`) | same | 1,453 and 1,453; 1,286, 1,286, 106 | all pass |
+| Four-state reset | no unknown control output | 3 of 3 cases pass on the release 1.3 RTL | C15 `reset-xcheck` | 3 of 3 cases pass on the patched RTL (C10 `reset-xcheck`) | same | 3 of 3 | all pass |
+| Frozen parts | release 1.3: the tile's ports, pins, pin order and outline; the top's netlist, placement, clock tree, base layers and pins | kept: tile S55 and top S56 `frozen`; the top's own cells 0 moved, removed or added | S55, S56 | release 1.2: none moved, removed or added, 18,681 tile cells resized (S41, S42) | release 1.1: 0 moved, 76 and 20 added | n/a | met |
+| Sign-off of every level from one clean rebuild | SIGNOFF PASS | R22: tile SIGNOFF PASS (S55, `make signoff` S65, `--release` S57), top SIGNOFF PASS (S56, `make signoff` S66, `--release` S58); releases 1.0 to 1.2 again in R22 (S59 to S64, the same verdicts as R21) | S55 to S66 | R21: tile SIGNOFF PASS (S41, `--release` S44), top SIGNOFF OPEN on its power goal (S42, `--release` S45 FAIL on the power goal alone) | R20 and R21: all four configurations | R18, R21: both | met |
 
 Release 1.1's ECO adds to each tile the function's 62 cells (four scan flip-flops, one
 clock gate, the address decode and gate enable in four gates, five NOR2 gates
@@ -191,27 +197,18 @@ to C10), the flat timing (F10 to F12), the hand-offs, and the tile's
 `--release` run (S44, SIGNOFF PASS). Release 1.3's analysis and plan with
 its review rows (LP-1 to LP-7), lane patch with its bench, coverage and
 mutants in CI, tile flow, sign-off configurations, first build (E31) and
-recorded sign-off runs (S49, S50), own checks (C11) and hand-off rules.
+recorded sign-off runs (S49, S50), own checks (C11) and hand-off rules;
+the area attempt that met its goal (synthesis buffers between cells removed,
+E32, E33) with the clock leaf split and third ECO round (E34 to E36); and
+the clean rebuild R22 of all four releases, with release 1.3's recorded
+runs (S55, S56), `--release` runs (S57, S58), `make signoff` (S59 to S66)
+and own checks (C12 to C15).
 
 The outline is fixed: the tile is 57.456 x 116.1 um, tiles stand at
 x = 63.36 + 62.4k um, and the die is 562.752 x 122.88 um.
 
 Open:
 
-- Release 1.3 has not had its clean rebuild: `make signoff` of all four
-  releases from a clean checkout, and the `--release` runs of its two
-  levels on that build. Its figures come from its first build (E31).
-- Release 1.3's tile cell area is 3,663.8 um2 against at most 3,645.8 um2
-  (S49, +0.5%, listed in `signoff/pending`), so its tile sign-off is OPEN.
-  Timing-driven global placement's repair took the tile from 2,113
-  synthesis buffers to 3,471 (release 1.0's fell from 2,289 to 1,480), and
-  the flavour choice kept 14,492 cells at narrower twins against 17,503 with
-  six partial sums (3,651.2 um2, S46). Removing the synthesis buffers before
-  placement stopped in scan stitching (E28), since both scan outputs then
-  shared one tie net. Keeping the buffers that drive ports (E32, placement
-  only) placed the tile at 3,511 um2 against 3,638 um2, with a placed power
-  estimate of 10.20 mW against 10.78 mW; its routed build and sign-off are
-  the next attempt.
 - Release 1.2's top power is 121.89 mW against its target of 120.0 mW (S42
   in R21, SIGNOFF OPEN, listed in `signoff/pending`). Eight tiles at 11.92 mW, the
   SRAMs' fixed 22.4 mW and the top's own 4.1 mW add up to it; the top needs
@@ -229,6 +226,14 @@ Open:
   check of its first three sign-off runs (S37 to S39, releases 1.0 and 1.1)
   compared nothing; it was run alone on the same clone afterwards (S43) and
   passed. The other three runs compared the lock.
+- R22 is one clean build folder but not one uninterrupted command: its clone
+  was fast-forwarded twice during the rebuild (to 79eb048, which changed the
+  release 1.3 tile's ECO scripts and rebuilt that tile from its second ECO
+  round, and to 93dead3, which changed only run records and the pending
+  list), and `make signoff` ran last on the build that the earlier commands
+  had made. No stage was copied in from another build. A rebuild of 93dead3
+  in one command has not been run; R22's commands took 4 h 26 min
+  (18:37 to 23:35 by the clock, with the pauses between phases).
 - `make signoff` ends with exit 0 while release 1.2's top is SIGNOFF OPEN,
   because the sign-off command exits 0 on an open item that the pending list
   names; the verdict lines in `build/signoff/*/` say which runs are PASS.
@@ -239,12 +244,20 @@ Open:
 These weaknesses and limits stand:
 
 - Release 1.3's tile is a new layout, so its view moved at every port group
-  (up to 137.9 ps of setup at SS, integration notes). The top's scan input
-  to the far tile missed by 3.6 ps on the first build (S48) until the
-  tile's scan-input hold cells took their LVT twins (E31); the top then
-  passes with +24.5 ps over all paths.
-- Release 1.3's repairs took 1,137 SLVT cells in the tile (4.0%, under the
-  25% limit), and its flavour choice swapped 14,492 cells, fewer than
+  (integration notes). The top's scan input to the far tile missed by
+  3.6 ps on the first build (S48) until the tile's scan-input hold cells
+  took their LVT twins (E31). On R22's tile the same path, `scan_in[14]` to
+  `u_tile7/scan_in[0]` in mode `func`, is the top's worst at +17.0 ps.
+- Release 1.3's tile keeps +2.9 ps of setup at SS (S55), less than release
+  1.2's +5.6 ps. Its worst path runs from `u_ft.own_q[7]_reg` to
+  `g_lane[2].u_lane.partial_q[15]_reg`; the third ECO round repaired with a
+  15 ps margin and routing took most of it back.
+- Release 1.3's clock tree step sizes the leaves on estimated wires, and two
+  leaves broke 70 ps at SS once routed (E33); the ECO splits such leaves,
+  so the tile has two leaves that the tree builder did not make and that
+  its balancing never saw (clock skew 32.4 ps in the tile, S55).
+- Release 1.3's repairs took 1,239 SLVT cells in the tile (4.6%), under the 25%
+  limit (C15), and its flavour choice swapped 14,521 cells, fewer than
   release 1.2's 18,681, because the four-sum lane has less setup slack.
 - Release 1.3's lane was compared with release 1.1's by the locked bench
   at both levels and, during the plan's review, by a lockstep simulation of
@@ -285,7 +298,8 @@ their synthesized netlists; and the equivalence proofs of the top's mutant
 survivors. From a clean clone of commit 7798450 with an empty home and build
 folder it passed in 13 minutes 54 seconds on 15 cores with no other run on
 the machine (one run); 0711235 passed in 22 minutes 5 seconds while a tile
-ECO and a top sign-off ran beside it.
+ECO and a top sign-off ran beside it, and 93dead3 in 15 minutes 28 seconds
+beside the last own checks of R22.
 
 `make` builds both levels of release 1.0 to GDS and collects the hand-off
 views (GDS, LEF, Liberty per corner, netlists, SPEF and SDC) in
