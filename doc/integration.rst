@@ -175,7 +175,9 @@ Clocks
 to a balanced tree below the tiles. The top's own registers and the SRAM clock
 pins hang on a branch that is matched to the tiles. ``reg_clk`` clocks only the
 register port and is asynchronous to ``clk``. All crossings between the two are
-inside the block, and you need no relation between their phases.
+inside the block, and you need no relation between their phases. Outside a
+reset, ``clk`` may stop at any time and ``reg_clk`` while no transfer is in
+progress. The block keeps its state and goes on when the clock runs again.
 
 The table gives the arrival of each clock in ps, from the block's clock pin,
 at the registers at SS and FF. The sign-off runs count a register's arrival as

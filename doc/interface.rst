@@ -161,7 +161,8 @@ Port                    Dir   Description
 All six are timed on ``reg_clk``. A transfer starts when ``reg_req`` rises; the
 requester then holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack``
 is high. The port raises ``reg_ack`` when the access is done; the requester then
-lowers ``reg_req``, and the port lowers ``reg_ack``. A new request may start
+lowers ``reg_req``, and the port lowers ``reg_ack``, and sets ``reg_rdata`` to 0,
+at the first ``reg_clk`` edge at which ``reg_req`` is low. A new request may start
 once ``reg_ack`` is low. With both clocks running and neither domain in reset,
 ``reg_ack`` rises within 16 ``reg_clk`` cycles of ``reg_req`` (24 when the
 coefficient master holds a write back, see `Commit`_). Accesses take effect in
@@ -185,6 +186,8 @@ Address         Name        Access  Reset        Fields
                                                  [31:16] ``BLOCKS`` (RO), LMS blocks
                                                  committed since reset, modulo 65536.
 0x004           COMMIT      WO      none         Writing 1 to [0] requests a commit.
+                                                 A write of 0 has no effect and never
+                                                 sets ``DROPPED``. Reads 0.
 0x005           PARAM       RO      0x00005605   [3:0] ``M``; [15:8] entries in the
                                                  set (86).
 0x07F           POLARITY    RW      0            [0] ``INVERT``, the polarity of the
@@ -216,10 +219,11 @@ The engine adapts every entry of the set in blocks of 256 words. A block has
 three phases:
 
 1. Capture. The block takes 256 consecutive words as the block enters them
-   (accepted or squelch), with each word's valid bit. The first of them is
-   entered within 8 cycles after the block starts. With ``LOOP_DELAY`` = ``D``,
-   the error pair sampled at rising edge ``c + D`` belongs to the word entered at
-   edge ``c``. The 64 table sums are cleared during the capture.
+   (accepted or squelch), with each word's valid bit. The first of them is the
+   word entered after the edge at which ``LMS_ENABLE`` is set, or after the
+   marked word of the block before. With ``LOOP_DELAY`` = ``D``, the error pair
+   sampled at rising edge ``c + D`` belongs to the word entered at edge ``c``.
+   The 64 table sums are cleared during the capture.
 2. Walk. For each captured word that was accepted and whose ``lb_valid`` was 1,
    sample 0 (``lb_err[7:0]``) is the error of symbol 12 of the word and sample 1
    (``lb_err[15:8]``) that of symbol 36. Each sample's window, from ``x[n-3]``
@@ -236,7 +240,9 @@ three phases:
 first cycle in which ``LMS_ENABLE`` is 1 and the engine is idle, and again in the
 cycle after each commit while ``LMS_ENABLE`` stays 1. The engine is busy from the
 start of a block until that block has committed, even if ``LMS_ENABLE`` falls in
-between, and ``LMS_IDLE`` is its inverse. Capture takes ``256 + D`` cycles, the walk
+between, and ``LMS_IDLE`` is its inverse. A block has committed once its
+marked word has been entered. From the next cycle the engine is idle, unless
+``LMS_ENABLE`` is still 1, in which case the next block has started. Capture takes ``256 + D`` cycles, the walk
 1,024 and the update about 100, so a block takes under 1,450 cycles.
 
 Requests that meet
@@ -259,6 +265,8 @@ POLARITY write while the engine is busy                Acknowledged and dropped;
 COEF write during the 10 cycles after a commit         Held back until they have passed, then
                                                        carried out.
 POLARITY write during the 10 cycles after a commit     Held back like a COEF write.
+COEF, POLARITY or COMMIT write during the 10 cycles    Acknowledged and dropped; ``DROPPED`` is set,
+after an engine commit while ``LMS_ENABLE`` stays 1    since the next block has started.
 COMMIT write while ``COMMIT_BUSY`` is high             Marks a word after the pending one; both
                                                        commits take place.
 =====================================================  ===========================================
@@ -320,10 +328,16 @@ A core reset alone:
   access is carried out once more after the reset, which leaves the same state
   as carrying it out once.
 
+After ``rst_n`` falls, each tile drives the codes of its words until it enters
+reset, and every code is 128 from the 13th ``clk`` edge after the fall at the
+latest.
+
 A register-port reset alone lowers ``reg_ack`` and ``reg_rdata`` and abandons the
 transfer in progress. A write that had already reached the core is carried out
-once; one that had not is lost. Either outcome is allowed, so the requester must
-repeat the write after the reset. The core's registers and coefficients keep
-their values, and the datapath and the LMS engine go on.
+once, before any access that starts after the reset; one that had not is lost.
+Either outcome is allowed, so the requester must repeat the write after the
+reset. A request that is still high when the port leaves reset is carried out
+as a new transfer. The core's registers and coefficients keep their values,
+and the datapath and the LMS engine go on.
 
 A request raised in the first cycle after a reset ends is carried out normally.
