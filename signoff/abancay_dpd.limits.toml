@@ -89,4 +89,4 @@ max = 18
 
 [[goal]]
 figure = "die_area_um2"
-max = 69152
+max = 67807

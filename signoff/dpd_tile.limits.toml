@@ -23,4 +23,4 @@ ir_drop_pct = 0.5
 
 [[goal]]
 figure = "die_area_um2"
-max = 6671
+max = 6521
