@@ -11,6 +11,7 @@ include flow/top/top.mk
 include eco/polarity/polarity.mk
 include eco/recovery/recovery.mk
 include eco/lowpower/lowpower.mk
+include eco/adapt/adapt.mk
 
 SIGNOFF ?= signoff
 CHECK_FLOORPLAN = $(OPENROAD) -python -no_init -no_splash scripts/check_floorplan.py
@@ -23,10 +24,11 @@ help:
 	@echo "check-floorplan function early"
 	@echo "NUM_THREADS=$(NUM_THREADS)"
 
-# model tests
+# model tests, of the frozen model and of release 1.4's
 .PHONY: model-test
-model-test:
+model-test: $(AD_SRC)/patched
 	python3 -m pytest -q tests
+	python3 -m pytest -q $(AD_SRC)/tests
 
 # bench, coverage and mutants through sign-off
 .PHONY: function
@@ -55,6 +57,13 @@ function-lowpower: lowpower-src
 	$(SIGNOFF) run signoff/dpd_tile_lowpower.toml --only lock,design,bench,coverage,mutants --out build/ci/dpd_tile_lowpower.function
 	$(SIGNOFF) run signoff/abancay_dpd_lowpower.toml --only lock,design,bench,coverage,mutants --out build/ci/abancay_dpd_lowpower.function
 
+# Release 1.4, the current release: bench, coverage and mutants on the copy
+# with all three patches
+.PHONY: function-adapt
+function-adapt: $(AD_SRC)/patched
+	$(SIGNOFF) run signoff/dpd_tile_adapt.toml --only lock,design,bench,coverage,mutants --out build/ci/dpd_tile_adapt.function
+	$(SIGNOFF) run signoff/abancay_dpd_adapt.toml --only lock,design,bench,coverage,mutants --out build/ci/abancay_dpd_adapt.function
+
 # Constraints and taps of both levels before routing. CI places the tile
 # alone, so the top is judged on its synthesized netlist.
 .PHONY: early
@@ -76,6 +85,20 @@ early-lowpower: $(LP_TILE)/synth.v $(POL_TOP)/synth.v
 	$(SIGNOFF) run signoff/dpd_tile_lowpower.toml --early $(LP_TILE)/synth.v --out build/ci/dpd_tile_lowpower.early
 	$(SIGNOFF) run signoff/abancay_dpd_lowpower.toml --early $(POL_TOP)/synth.v --out build/ci/abancay_dpd_lowpower.early
 
+# Release 1.4's tile on its placed database, and its top on its synthesized
+# netlist, since CI places the tile alone
+.PHONY: early-adapt
+early-adapt: $(LP_TILE)/3_1_gpl.odb adapt-top-synth
+	$(SIGNOFF) run signoff/dpd_tile_adapt.toml --early $(LP_TILE)/3_1_gpl.odb --out build/ci/dpd_tile_adapt.early
+	$(SIGNOFF) run signoff/abancay_dpd_adapt.toml --early $(AD_TOP)/synth.v --out build/ci/abancay_dpd_adapt.early
+
+# floorplan and scan targets of the placed release 1.4 tile, and one run that must fail
+.PHONY: check-floorplan-adapt
+check-floorplan-adapt: $(LP_TILE)/3_1_gpl.odb
+	$(CHECK_FLOORPLAN) --level tile --odb $(LP_TILE)/3_1_gpl.odb --top-layer $(TILE_TOP_LAYER) --supply-layer $(TILE_SUPPLY_LAYER)
+	@echo "check-floorplan-adapt: a tile routed to M7 must fail"
+	! $(CHECK_FLOORPLAN) --level tile --odb $(LP_TILE)/3_1_gpl.odb --top-layer M7 --supply-layer $(TILE_SUPPLY_LAYER)
+
 # floorplan and scan targets of the placed tile, and one run that must fail
 .PHONY: check-floorplan
 check-floorplan: $(TILE)/3_1_gpl.odb
@@ -94,15 +117,20 @@ mutant-proofs:
 	  [ $$status -eq 1 ] || { echo "mutant-proofs: $$bad returned $$status, not 1"; exit 1; }; \
 	done
 
+# The landing checks are release 1.4's. The targets of the earlier releases
+# stay above, but their builds run at the commits that the README names.
 .PHONY: ci
-ci: model-test function function-polarity function-recovery function-lowpower mutant-proofs ci-tile check-floorplan early early-polarity early-lowpower
+ci: model-test function-adapt mutant-proofs check-floorplan-adapt early-adapt
 	@echo "ci: all passed"
 
-# hand-off views of both levels
+# hand-off views of both levels; make alone builds release 1.4's
+all: handoff-adapt
+
 include flow/handoff.mk
 include eco/polarity/handoff.mk
 include eco/recovery/handoff.mk
 include eco/lowpower/handoff.mk
+include eco/adapt/handoff.mk
 
 
 # sign-off of both levels, tile first, since the top's levels check reads its run
@@ -111,6 +139,7 @@ SIGNOFF_OUT := build/signoff
 .PHONY: signoff signoff-tile signoff-top own-checks signoff-tile-polarity signoff-top-polarity own-checks-polarity
 .PHONY: signoff-tile-recovery signoff-top-recovery own-checks-recovery
 .PHONY: signoff-tile-lowpower signoff-top-lowpower own-checks-lowpower
+.PHONY: signoff-tile-adapt signoff-top-adapt own-checks-adapt
 signoff-tile: $(TILE)/synth.v $(TILE)/final.odb $(TILE)/final.gds
 	$(SIGNOFF) run signoff/dpd_tile.toml
 
@@ -139,6 +168,17 @@ own-checks-recovery: recovery-tile recovery-top
 	  OWN_TILE_SIGNOFF=build/signoff/dpd_tile_recovery OWN_TOP_SIGNOFF=build/signoff/abancay_dpd_recovery \
 	  OWN_RTL=$(POL_SRC)/rtl OWN_OUT=$(REC)
 
+signoff-tile-adapt: lowpower-tile $(AD_SRC)/patched
+	$(SIGNOFF) run signoff/dpd_tile_adapt.toml
+
+signoff-top-adapt: adapt-top
+	$(SIGNOFF) run signoff/abancay_dpd_adapt.toml
+
+own-checks-adapt: adapt-tile adapt-top
+	$(MAKE) own-checks OWN_TILE=$(LP_TILE) OWN_TOP=$(AD_TOP) OWN_TILE_LEF=$(LP_TILE)/views/dpd_tile.lef \
+	  OWN_TILE_SIGNOFF=build/signoff/dpd_tile_adapt OWN_TOP_SIGNOFF=build/signoff/abancay_dpd_adapt \
+	  OWN_RTL=$(AD_SRC)/rtl OWN_OUT=$(AD)
+
 signoff-tile-lowpower: lowpower-tile
 	$(SIGNOFF) run signoff/dpd_tile_lowpower.toml
 
@@ -150,28 +190,27 @@ own-checks-lowpower: lowpower-tile lowpower-top
 	  OWN_TILE_SIGNOFF=build/signoff/dpd_tile_lowpower OWN_TOP_SIGNOFF=build/signoff/abancay_dpd_lowpower \
 	  OWN_RTL=$(LP_SRC)/rtl OWN_OUT=$(LP)
 
-# Run every check, then fail if any of them failed, so that one miss
-# leaves the others on record. Each sign-off run and each set of own checks
-# writes its exit status under build/status and starts as soon as what it
-# reads exists: the tile's sign-off and the release 1.1 ECO of the tile run
-# beside the top's flow, and the own checks of both releases beside each
-# other. A top's sign-off waits for its tile's, whose run its levels check
-# reads. The manifest is written again at the end, so that it names the
-# sign-off runs that read each view.
+# Run every check of release 1.4, then fail if any of them failed, so that
+# one miss leaves the others on record. Each sign-off run and the own checks
+# write their exit status under build/status and start as soon as what they
+# read exists. The top's sign-off waits for the tile's, whose run its levels
+# check reads. The manifest is written again at the end, so that it names
+# the sign-off runs that read each view. The sign-off targets of releases 1.0
+# to 1.3 stay below, but make builds those releases at the commits that the
+# README names.
 STATUS := build/status
 SIGNOFF_JOBS ?= 3
 SIGNOFF_CORES ?= 5
 
-SIGNOFF_ITEMS := dpd_tile abancay_dpd dpd_tile_polarity abancay_dpd_polarity dpd_tile_recovery abancay_dpd_recovery \
-  dpd_tile_lowpower abancay_dpd_lowpower own-checks own-checks-polarity own-checks-recovery own-checks-lowpower
+SIGNOFF_ITEMS := dpd_tile_adapt abancay_dpd_adapt own-checks-adapt
 
 # The levels' folders are made first, because the parallel make can reach a
 # rule that writes into one (the GDS layer table) before the flow has made it.
 signoff:
-	@mkdir -p $(STATUS) $(TILE) $(TOP_BUILD) $(POL_TILE) $(POL_TOP) $(REC_TILE) $(REC_TOP) $(LP_TILE) $(LP_TOP)
+	@mkdir -p $(STATUS) $(LP_TILE) $(AD_TOP)
 	rm -f $(STATUS)/*
 	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix $(STATUS)/,$(SIGNOFF_ITEMS)) || true
-	status=0; $(MAKE) handoff handoff-polarity handoff-recovery handoff-lowpower || status=$$?; echo $$status > $(STATUS)/handoff
+	status=0; $(MAKE) handoff-adapt || status=$$?; echo $$status > $(STATUS)/handoff
 	@status=0; \
 	for item in $(SIGNOFF_ITEMS) handoff; do \
 	  result=$$(cat $(STATUS)/$$item 2>/dev/null || echo "not run"); \
@@ -180,46 +219,15 @@ signoff:
 	done; \
 	echo "signoff: exit $$status"; exit $$status
 
-$(STATUS)/dpd_tile: $(TILE)/synth.v $(TILE)/final.odb $(TILE)/final.gds
+$(STATUS)/dpd_tile_adapt: lowpower-tile $(AD_SRC)/patched
 	@mkdir -p $(@D)
-	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dpd_tile.toml || status=$$?; echo $$status > $@
+	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dpd_tile_adapt.toml || status=$$?; echo $$status > $@
 
-$(STATUS)/abancay_dpd: $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TILE_HANDOFF) | $(STATUS)/dpd_tile
-	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/abancay_dpd.toml || status=$$?; echo $$status > $@
+$(STATUS)/abancay_dpd_adapt: adapt-top | $(STATUS)/dpd_tile_adapt
+	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/abancay_dpd_adapt.toml || status=$$?; echo $$status > $@
 
-$(STATUS)/dpd_tile_polarity: polarity-tile
-	@mkdir -p $(@D)
-	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dpd_tile_polarity.toml || status=$$?; echo $$status > $@
-
-$(STATUS)/abancay_dpd_polarity: polarity-top | $(STATUS)/dpd_tile_polarity
-	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/abancay_dpd_polarity.toml || status=$$?; echo $$status > $@
-
-$(STATUS)/own-checks: | $(STATUS)/dpd_tile $(STATUS)/abancay_dpd
-	status=0; $(MAKE) own-checks || status=$$?; echo $$status > $@
-
-$(STATUS)/own-checks-polarity: | $(STATUS)/dpd_tile_polarity $(STATUS)/abancay_dpd_polarity
-	status=0; $(MAKE) own-checks-polarity || status=$$?; echo $$status > $@
-
-$(STATUS)/dpd_tile_recovery: recovery-tile
-	@mkdir -p $(@D)
-	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dpd_tile_recovery.toml || status=$$?; echo $$status > $@
-
-$(STATUS)/abancay_dpd_recovery: recovery-top | $(STATUS)/dpd_tile_recovery
-	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/abancay_dpd_recovery.toml || status=$$?; echo $$status > $@
-
-$(STATUS)/own-checks-recovery: | $(STATUS)/dpd_tile_recovery $(STATUS)/abancay_dpd_recovery
-	status=0; $(MAKE) own-checks-recovery || status=$$?; echo $$status > $@
-
-# The tile's frozen check compares with release 1.2's database.
-$(STATUS)/dpd_tile_lowpower: lowpower-tile $(REC_TILE)/final.odb
-	@mkdir -p $(@D)
-	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dpd_tile_lowpower.toml || status=$$?; echo $$status > $@
-
-$(STATUS)/abancay_dpd_lowpower: lowpower-top | $(STATUS)/dpd_tile_lowpower
-	status=0; $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/abancay_dpd_lowpower.toml || status=$$?; echo $$status > $@
-
-$(STATUS)/own-checks-lowpower: | $(STATUS)/dpd_tile_lowpower $(STATUS)/abancay_dpd_lowpower
-	status=0; $(MAKE) own-checks-lowpower || status=$$?; echo $$status > $@
+$(STATUS)/own-checks-adapt: | $(STATUS)/dpd_tile_adapt $(STATUS)/abancay_dpd_adapt
+	status=0; $(MAKE) own-checks-adapt || status=$$?; echo $$status > $@
 
 # The own checks read the levels named by these, release 1.0 unless set.
 OWN_TILE ?= $(TILE)
@@ -245,7 +253,8 @@ own-checks:
 .PHONY: check-final
 check-final: $(OWN_TILE)/final.odb $(OWN_TOP)/final.odb
 	$(CHECK_FLOORPLAN) --level tile --odb $(OWN_TILE)/final.odb --top-layer $(TILE_TOP_LAYER) --supply-layer $(TILE_SUPPLY_LAYER)
-	$(CHECK_FLOORPLAN) --level top --odb $(OWN_TOP)/final.odb --top-layer $(TOP_TOP_LAYER) --supply-layer $(TOP_SUPPLY_LAYER)
+	$(CHECK_FLOORPLAN) --level top --odb $(OWN_TOP)/final.odb --top-layer $(TOP_TOP_LAYER) --supply-layer $(TOP_SUPPLY_LAYER) \
+	  --tile-origin-x $(TOP_TILE_ORIGIN_X)
 
 # tile-to-tile pin alignment and routed lengths, and a length limit that must fail
 CHECK_ALIGNMENT = $(OPENROAD) -python -no_init -no_splash scripts/check_alignment.py --tile-lef $(OWN_TILE_LEF)

@@ -13,7 +13,7 @@ TOP_UTILIZATION_PCT = 52.0
 CHANNEL_MAX_UM = 10.0
 SLVT_MAX_PCT = 25.0
 TILES = 8
-TILE_ORIGIN = (63.36, 5.376)
+TILE_ORIGIN_Y = 5.376
 CORRIDOR_HEIGHT = 5.376
 TOP_LAYER = {"tile": "M6", "top": "M7"}
 SUPPLY_TOP_LAYER = {"tile": "M6", "top": "M9"}
@@ -26,6 +26,7 @@ parser.add_argument("--level", choices=["tile", "top"], required=True)
 parser.add_argument("--odb", required=True)
 parser.add_argument("--top-layer", required=True, help="the flow's highest signal routing layer")
 parser.add_argument("--supply-layer", required=True, help="the flow's highest supply layer")
+parser.add_argument("--tile-origin-x", type=float, default=63.36, help="the flow's west edge of tile 0 (um)")
 args = parser.parse_args(sys.argv[1:] if "--" not in sys.argv else sys.argv[sys.argv.index("--") + 1:])
 
 failures = []
@@ -179,8 +180,8 @@ else:
     check("tiles", names == [f"u_tile{k}" for k in range(TILES)], f"tiles west to east {names}")
     origins = [(um(inst.getBBox().xMin()), um(inst.getBBox().yMin())) for inst in tiles]
     pitches = {round(origins[k + 1][0] - origins[k][0], 3) for k in range(len(origins) - 1)}
-    check("tile_origins", bool(origins) and origins[0] == TILE_ORIGIN and len(pitches) == 1
-          and all(on_grid(x) and on_grid(y) and y == TILE_ORIGIN[1] for x, y in origins),
+    check("tile_origins", bool(origins) and origins[0] == (args.tile_origin_x, TILE_ORIGIN_Y) and len(pitches) == 1
+          and all(on_grid(x) and on_grid(y) and y == TILE_ORIGIN_Y for x, y in origins),
           f"first {origins[:1]}, pitch {sorted(pitches)} um, all on the {GRID} um grid")
     orientations = {str(inst.getOrient()) for inst in tiles}
     check("tile_orientation", orientations == {"R0"}, f"{orientations}")

@@ -13,16 +13,15 @@ if {$start < 0 || ![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [string range $te
 # Tile row. Origins and pitch lie on the 0.192 um grid that M4 to M7
 # share, so a pin at the same offset in every tile sits on a top track.
 set grid 0.192
-# Tile 0 stands 63.36 um from the west edge, so that the top region is
-# 58.536 um wide. Routed at 58.344 um, its cells and SRAMs filled 52.02%.
-set tile_origin_x 63.36
+# Tile 0 stands TOP_TILE_ORIGIN_X from the west edge, and the top region
+# ends one channel short of it.
+set tile_origin_x $::env(TOP_TILE_ORIGIN_X)
 set tile_origin_y 5.376
 set channel_width 4.824
 set east_channel_min 5.0
 set tile_pitch [format %.3f [expr {ceil(($tile_width + $channel_width) / $grid - 1e-6) * $grid}]]
 
-# Die and clock corridor. The die follows the tile width and is 562.752 um
-# wide for the 57.456 um tile.
+# Die and clock corridor. The die follows the tile width.
 set die_width [format %.3f [expr {ceil(($tile_origin_x + 7 * $tile_pitch + $tile_width + $east_channel_min) / $grid - 1e-6) * $grid}]]
 set die_height 122.88
 set corridor_height 5.376

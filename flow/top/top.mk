@@ -22,6 +22,10 @@ TOP_SRAM_MODELS := $(PLATFORM_DIR)/verilog/fakeram_256x64.v \
 TOP_BLACKBOX := dpd_tile $(TOP_SRAMS)
 TOP_PERIOD_PS := 903
 
+# Tile 0's west edge (um), which sets the top region's width. At 63.36 the
+# region is 58.536 um wide, and at 63.168, the outline at RTL freeze, 58.344.
+export TOP_TILE_ORIGIN_X ?= 63.36
+
 # layers: signals up to M7, M8 and M9 for the supply mesh
 export TOP_TOP_LAYER ?= M7
 export TOP_SUPPLY_LAYER ?= M9
@@ -66,7 +70,7 @@ $(TOP_STAMPS)/floorplan: FORCE $(TOP_BUILD)/synth.v $(TOP_TILE_LEF) $(TOP_TILE_L
 	@$(STAMP) $@ $(TOP_BUILD)/synth.v flow/top/floorplan.tcl flow/top/outline.tcl \
 	  flow/top/views.tcl flow/top/pins.tcl flow/common/platform.tcl $(TOP_SCAN_SWAP) \
 	  $(TOP_TILE_LEF) $(TOP_SRAM_LEF) $(FLOW_LEF) \
-	  -- DONT_USE="$(DONT_USE)" FLOW_VT="$(FLOW_VT)"
+	  -- DONT_USE="$(DONT_USE)" FLOW_VT="$(FLOW_VT)" origin=$(TOP_TILE_ORIGIN_X)
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	@mkdir -p $(TOP_LOGS)
@@ -198,10 +202,12 @@ $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_STAM
 $(TOP_BUILD)/klayout.lyt: $(FLOW_LEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
 	$(call klayout_tech,$@,$(FLOW_LEF) $(TOP_SRAM_LEF) $(abspath $(TOP_TILE_LEF)))
 
+TOP_TILE_GDS ?= $(TILE)/final.gds
+
 # The SRAMs have no layout in the kit, so their cells stay empty.
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(TILE)/final.gds
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(TOP_TILE_GDS)
 	GDS_ALLOW_EMPTY='fakeram.*' \
-	$(call stream_gds,abancay_dpd,$(TOP_BUILD)/final.def,$(TOP_BUILD)/klayout.lyt,$(KIT_GDS) $(TILE)/final.gds,$@,$(TOP_LOGS)/7_gds.log)
+	$(call stream_gds,abancay_dpd,$(TOP_BUILD)/final.def,$(TOP_BUILD)/klayout.lyt,$(KIT_GDS) $(TOP_TILE_GDS),$@,$(TOP_LOGS)/7_gds.log)
 
 # Parasitics for hand-off, one session per corner
 TOP_TILE_LIB_TT ?= $(TOP_TILE_VIEWS)/dpd_tile_tt.lib
