@@ -230,20 +230,71 @@ three phases:
    (``x[n-M+1]`` when ``M`` is 5) to ``x[n+3]``, lies inside its word. With ``e`` the
    signed 8-bit sample, the engine adds ``e * x[n-k]`` to the linear sum of
    ``c[k]``, ``e * x[n-i] * x[n-j]`` to the sum of ``h[i][j]``, and ``e`` to the table
-   sum of the pattern ``16*l(n-1) + 4*l(n) + l(n+1)``. Every sum starts the block at 0.
-3. Update. Each entry becomes ``sat10(c - ((S + r) >> MU))``, where ``S`` is its sum,
-   ``r`` is ``2^(MU-1)`` (0 when ``MU`` is 0), ``>>`` is arithmetic and ``sat10``
-   saturates to -512..511. The new entries are written to the master copy and sent
-   to the tiles in entry order, and the engine then commits as in `Commit`_.
+   sum of the pattern ``16*l(n-1) + 4*l(n) + l(n+1)``. A Volterra or table sum
+   starts the block at 0. A linear sum starts it with the remainder that the
+   step of the block before left, ``S mod 2^MU`` of that block, cut to its bits
+   below the new block's ``MU``, and at 0 after a core reset.
+3. Update. Each entry becomes ``sat10(c - step)``, where ``sat10`` saturates to
+   -512..511 and the step is formed from the entry's sum ``S`` as in the table
+   below. ``>>`` is arithmetic. The new entries are written to the master copy
+   and sent to the tiles in entry order, and the engine then commits as in
+   `Commit`_.
+
+==============  ===========================  =========================================
+Entries         Step                         Rounding
+==============  ===========================  =========================================
+Linear taps     ``S >> MU``                  None; the remainder starts the next
+                                             block's sum.
+Volterra terms  ``(S + r) >> MU``            ``r`` is ``2^(MU-1)``, 0 when ``MU`` is 0.
+Table entries   ``(S + r) >> T``             ``T`` is ``MU - 11``, 0 when ``MU`` is 11 or
+                                             less, and ``r`` is ``2^(T-1)``, 0 when ``T``
+                                             is 0.
+==============  ===========================  =========================================
 
 ``MU`` and ``LOOP_DELAY`` are sampled when a block starts. A block starts in the
-first cycle in which ``LMS_ENABLE`` is 1 and the engine is idle, and again in the
-cycle after each commit while ``LMS_ENABLE`` stays 1. The engine is busy from the
-start of a block until that block has committed, even if ``LMS_ENABLE`` falls in
-between, and ``LMS_IDLE`` is its inverse. A block has committed once its
-marked word has been entered. From the next cycle the engine is idle, unless
-``LMS_ENABLE`` is still 1, in which case the next block has started. Capture takes ``256 + D`` cycles, the walk
-1,024 and the update about 100, so a block takes under 1,450 cycles.
+first cycle in which ``LMS_ENABLE`` is 1 and the engine is idle. The engine is
+busy from the start of a block until that block has committed, even if
+``LMS_ENABLE`` falls in between, and ``LMS_IDLE`` is its inverse. A block has
+committed once its marked word has been entered, and ``BLOCKS`` counts it from
+the same edge. From the next cycle the engine is idle, unless ``LMS_ENABLE`` is
+still 1, in which case the next block has started. Capture takes ``256 + D``
+cycles, the walk 1,024 and the update about 100, so a block takes under 1,450
+cycles.
+
+Choosing MU
+~~~~~~~~~~~
+
+Let the error sample be ``g`` times the error of the sum ``L + V + T`` that forms
+the code. Where the sample is the code difference itself, ``g`` is 1/4, since
+the code drops the two low bits of the sum. With random, equally likely
+symbols, a block of 512 samples shrinks each mode of the error by the factor
+below, and the loop is stable while every factor lies between -1 and 1.
+
+=====================================  ============================================  =========================
+Mode                                   Factor per block                              ``M`` = 5, ``g`` = 1/4,
+                                                                                     ``MU`` = 14
+=====================================  ============================================  =========================
+The diagonal Volterra terms with the   ``1 - 2 B g / 2^MU``, where ``B`` is 43,800    -0.34
+table's common part                    at ``M`` = 5, 37,400 at ``M`` = 4 and 31,100
+                                       at ``M`` = 3
+A linear tap                           ``1 - 512 g 5 / 2^MU``                        0.96
+A table entry alone (8 samples)        ``1 - 8 g / 2^T``                             0.75
+=====================================  ============================================  =========================
+
+The first mode binds: the loop is stable for ``2^MU > B g``, 43,800 ``g`` at ``M`` = 5, so
+``MU`` is 14 at ``g`` = 1/4. Use the smallest stable ``MU``. Write it before
+setting ``LMS_ENABLE``, since the reset value, 8, is stable only for ``g`` below
+1/171.
+
+The table spans every function of ``x[n-1]``, ``x[n]`` and ``x[n+1]``, so the
+entries ``c[-1]``, ``c[0]``, ``c[1]``, ``h[0][0]``, ``h[0][1]`` and ``h[1][1]``
+share directions with it, and many sets give the same codes. The loop
+settles on one of them, which depends on the path. A Volterra term's rounded
+step stops it within about 3 LSB of its target at ``MU`` = 14 and ``g`` = 1/4.
+At that ``MU`` and gain, from the reset set, with the target set equal to the
+reset set except for table entry ``p`` at +64 for even ``p`` and -64 for odd
+``p``, every table entry comes within 8 LSB of its target and every linear tap
+within 2 LSB of its own in 20 blocks.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -274,9 +274,20 @@ Capture    256 + ``D`` (at      256 words with their valid bits into the 256x64 
                                 written to 0, since that SRAM is idle.
 Walk       1,024                4 cycles per captured word, one table read-modify-write
                                 per sample with read and write in alternate cycles
-Update     about 100            ``sat10(c - ((S + r) >> MU))`` for each entry, 86 chain
-                                writes, then a commit
+Update     about 100            ``sat10(c - step)`` for each entry, 86 chain writes, then
+                                a commit
 =========  ===================  ==========================================================
+
+The step is formed from each entry's block sum ``S`` as the interface
+specification gives it (LMS engine, Update). A linear tap takes ``S >> MU`` and
+carries the remainder into its next block's sum, since its sum is small
+against ``2^MU`` at every stable ``MU`` and a rounded step would stop it up to
+13 LSB short of its target at ``MU`` = 14. A table entry collects about 8 of a
+block's 512 samples, so it takes a shift of its own, ``MU - 11``, which moves
+it at about the pace of the diagonal Volterra terms. The table's common part
+and those terms form the mode that binds ``MU``. The Volterra terms keep the
+rounded step. The stable range of ``MU`` for a given loop gain is derived in
+the interface specification (LMS engine, Choosing MU).
 
 A block takes under 1,450 cycles (319 + 1,024 + about 100). The capture
 registers each word one stage after the port, so the error pair passes two

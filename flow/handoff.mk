@@ -47,7 +47,6 @@ $(foreach view,$(TILE_VIEWS_OUT) $(TOP_VIEWS_OUT),$(eval $(call handoff_copy,$(v
 # Check that each level's LEF, Liberty and netlist have the same pins, write
 # the manifest, and check once that a Liberty with one pin renamed fails.
 .PHONY: all handoff
-all: handoff
 handoff: $(HANDOFF_FILES)
 	$(MANIFEST) --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF)/manifest.toml \
 	  $(foreach view,$(TILE_VIEWS_OUT) $(TOP_VIEWS_OUT),--view $(subst :, ,$(view)))
