@@ -381,3 +381,92 @@ reported and fixed in the plan or scripts.
      - The setting defaults to LVT, and the netlists of releases 1.0 to 1.2
        are compared with those of R21 after the clean rebuild.
      - The clean rebuild's sign-off of releases 1.0 to 1.2 (``record``).
+
+Release 1.4: the LMS engine's update rule and BLOCKS count
+----------------------------------------------------------
+
+The release 1.4 change to the LMS engine (interface specification, LMS
+engine, and the reference model) was reviewed once, after the specification
+and the model were written and while the RTL was being written. The review
+read it against the requirements and the plan, computed the loop's modes
+from all 4^8 windows of equally likely symbols, and ran closed loops of the
+model at M = 3, 4 and 5 with gains from 1/8 to 1/2. It did not run the RTL,
+and it judged the BLOCKS change by reading. Three major and three minor
+faults were reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AD-1
+     - The Volterra terms keep the rounded step, so at MU = 14 and g = 1/4 a
+       diagonal term stops up to 3 LSB and an off-diagonal one up to 2 LSB
+       short of its target. A target with h[2][3] = 2 leaves 2.6 LSB rms of
+       code error after 40 blocks.
+     - major
+     - None in the rule. Carrying the Volterra remainders as well lowered
+       that error to 0.3 to 0.6 LSB rms after 300 blocks, but the coarse
+       Volterra step (up to 9 LSB of the sum) then dithered and the table
+       settled later: its largest error after 20 blocks was 5 to 12 LSB
+       over six seeds, against 5 LSB over four seeds with the linear carry
+       alone. The
+       specification states the 3 LSB.
+     - The specification (LMS engine, Choosing MU).
+   * - AD-2
+     - The stable range took the diagonal Volterra mode alone. Once the
+       table adapts, its common part moves with that mode, whose factor at
+       M = 5, MU = 14 and g = 1/4 is -0.34, not -0.10, and the bound is
+       2^MU > 43,800 g at M = 5 (37,400 g at M = 4, 31,100 g at M = 3). At
+       M = 4, MU = 13, g = 1/4 the loop oscillated.
+     - major
+     - The specification gives the joint mode, its factor and the bounds.
+       MU = 14 at g = 1/4 and M = 5 holds under both.
+     - The closed loop of the testbench and of the model's tests at MU = 14.
+   * - AD-3
+     - The convergence figure (table within 8 LSB, linear taps within 2 LSB,
+       in 20 blocks) held only for the test's target. The table shares six
+       directions with c[-1], c[0], c[1], h[0][0], h[0][1] and h[1][1], so a
+       target of 20 x[n+1] in the table gave exact codes with c[-1] 3 LSB
+       off.
+     - major
+     - The specification states the figure for the test's target alone and
+       says that those six entries share directions with the table.
+     - The closed loop of the testbench (run ``lms``).
+   * - AD-4
+     - The carry was the previous block's sum cut to the bits below the new
+       MU, so when MU rose, bits already applied as a step were counted
+       again (MU 2, 2, then 3 with a sum of 3 each: c[0] -2 against -1).
+     - minor
+     - The carry is the previous block's remainder cut to the bits below
+       both MU values, in the specification, the model and the RTL.
+     - Model test ``test_lms_linear_carry``; the testbench's chained blocks
+       with a rising MU.
+   * - AD-5
+     - The LMS vector cases are single blocks from reset, so they never
+       exercise the carry.
+     - minor
+     - The testbench predicts every chained block with the carry of the
+       block that ran, bit for bit.
+     - The testbench's runs that chain blocks.
+   * - AD-6
+     - The reset MU of 8 is unstable at g = 1/4 (factor about -69).
+     - minor
+     - The reset value is the interface's and stays. The specification says
+       to write MU before setting LMS_ENABLE.
+     - The specification (LMS engine, Choosing MU).
+
+Checked and found sound: the factor table's arithmetic; squelch gaps and
+invalid samples, which only slow each mode; the step formulas of the
+specification against the model, including the rounding constants at T = 0
+and MU = 0; the carry's range (below 2^MU, within the 19-bit linear sums)
+across COEF writes, saturation, LMS_ENABLE falling and rising and a core
+reset in mid-walk; and the BLOCKS change against the register map, the
+requests that meet and the capture rule. Left open: with noise on the error
+samples, the six shared directions have no restoring force, and over a
+million blocks of the model they drifted (c[0] by 4 LSB, a table entry by
+24 LSB) while the codes stayed right.
