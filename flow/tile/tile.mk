@@ -37,7 +37,7 @@ TILE_DPL := flow/tile/place_detail.tcl flow/tile/picture.py flow/common/platform
 TILE_CTS := flow/tile/cts.tcl flow/common/platform.tcl $(TILE_SDC)
 TILE_GRT := flow/tile/route_global.tcl flow/common/platform.tcl $(TILE_SDC)
 TILE_DRT := flow/tile/route_detail.tcl flow/common/platform.tcl
-TILE_ECO := flow/tile/eco.tcl flow/common/eco.tcl flow/common/extract.tcl flow/common/platform.tcl $(TILE_SDC)
+TILE_ECO := flow/tile/eco.tcl flow/common/eco.tcl flow/common/route_access.tcl flow/common/extract.tcl flow/common/platform.tcl $(TILE_SDC)
 TILE_FINAL := flow/tile/final.tcl flow/common/platform.tcl
 TILE_VIEWS := flow/tile/views.tcl flow/common/view_limit.tcl flow/common/platform.tcl $(TILE_SDC)
 

@@ -184,7 +184,7 @@ $(TOP_BUILD)/6_2_route.odb: $(TOP_STAMPS)/drt
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_LOGS)/6_2_route.log flow/top/route_detail.tcl
 
 $(TOP_STAMPS)/eco: FORCE $(TOP_BUILD)/6_2_route.odb
-	@$(STAMP) $@ $(TOP_BUILD)/6_2_route.odb flow/top/eco.tcl flow/top/extract.tcl flow/common/eco.tcl \
+	@$(STAMP) $@ $(TOP_BUILD)/6_2_route.odb flow/top/eco.tcl flow/top/extract.tcl flow/common/eco.tcl flow/common/route_access.tcl \
 	  $(TOP_PLACE_INPUTS) -- setup=$(ECO_SETUP_MARGIN) hold=$(TOP_ECO_HOLD_MARGIN) slew=$(TOP_ECO_SLEW_MARGIN)
 
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
