@@ -106,14 +106,14 @@ check-floorplan: $(TILE)/3_1_gpl.odb
 	@echo "check-floorplan: a tile routed to M7 must fail"
 	! $(CHECK_FLOORPLAN) --level tile --odb $(TILE)/3_1_gpl.odb --top-layer M7 --supply-layer $(TILE_SUPPLY_LAYER)
 
-# equivalence proofs of the top's three mutant survivors, and four changes
-# that alter the outputs and must fail with 1
+# equivalence proofs of the top's three mutant survivors on release 1.4's
+# RTL, and four changes that alter the outputs and must fail with 1
 .PHONY: mutant-proofs
-mutant-proofs:
-	proofs/run_proofs.sh
+mutant-proofs: $(AD_SRC)/patched
+	PROOF_DESIGN=eco/adapt/design.json proofs/run_proofs.sh
 	for bad in bad_accept bad_table bad_feeder bad_cone; do \
 	  echo "mutant-proofs: $$bad must fail"; \
-	  status=0; proofs/run_proofs.sh $$bad || status=$$?; \
+	  status=0; PROOF_DESIGN=eco/adapt/design.json proofs/run_proofs.sh $$bad || status=$$?; \
 	  [ $$status -eq 1 ] || { echo "mutant-proofs: $$bad returned $$status, not 1"; exit 1; }; \
 	done
 

@@ -29,27 +29,32 @@ done
 
 mkdir -p "$OUT"
 OUT=$(cd "$OUT" && pwd)
-RTL=$($PYTHON -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-if [ -z "$RTL" ]; then
-  echo "proofs: no RTL files in design.json"
+# Take the RTL from a design file, the frozen one unless PROOF_DESIGN names another
+DESIGN=${PROOF_DESIGN:-design.json}
+RTL=$($PYTHON -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$DESIGN")
+FEEDER=$(for f in $RTL; do case $f in */dpd_feeder.sv) echo "$f" ;; esac; done)
+if [ -z "$RTL" ] || [ ! -f "$FEEDER" ]; then
+  echo "proofs: no RTL files or no dpd_feeder.sv in $DESIGN"
   echo "FAIL"
   exit 2
 fi
+RTL_DIR=$(dirname "$FEEDER")
+echo "proofs: RTL of $DESIGN"
 RTL_NAMES=$(for f in $RTL; do basename "$f"; done | tr '\n' ' ')
 failed=0
 unrun=0
 
-# Copy rtl/dpd_feeder.sv with one change on one line, as module dpd_feeder_mutant
+# Copy the feeder with one change on one line, as module dpd_feeder_mutant
 mutate_feeder() {
   local line=$1 old=$2 new=$3 target=$4
-  if [ "$(sed -n "${line}p" rtl/dpd_feeder.sv | grep -cF -- "$old")" != 1 ]; then
-    echo "proofs: line $line of rtl/dpd_feeder.sv no longer holds \"$old\""
+  if [ "$(sed -n "${line}p" "$FEEDER" | grep -cF -- "$old")" != 1 ]; then
+    echo "proofs: line $line of $FEEDER no longer holds \"$old\""
     return 1
   fi
   awk -v line="$line" -v old="$old" -v new="$new" \
     'NR == line { i = index($0, old); $0 = substr($0, 1, i - 1) new substr($0, i + length(old)) } { print }' \
-    rtl/dpd_feeder.sv | sed 's/^module dpd_feeder$/module dpd_feeder_mutant/' > "$target"
-  [ "$(grep -c '^module dpd_feeder_mutant$' "$target")" = 1 ] && [ "$(diff rtl/dpd_feeder.sv "$target" | grep -c '^>')" = 2 ]
+    "$FEEDER" | sed 's/^module dpd_feeder$/module dpd_feeder_mutant/' > "$target"
+  [ "$(grep -c '^module dpd_feeder_mutant$' "$target")" = 1 ] && [ "$(diff "$FEEDER" "$target" | grep -c '^>')" = 2 ]
 }
 
 # Run one sby task and sort its status into passed, failed and not run
@@ -145,10 +150,10 @@ stat
 
 [files]
 $ROOT/proofs/squelch_pairs.sv
-$ROOT/rtl/dpd_pkg.sv
-$ROOT/rtl/dpd_feeder.sv
-$ROOT/rtl/dpd_tile_ft.sv
-$ROOT/rtl/dpd_lane.sv
+$ROOT/$RTL_DIR/dpd_pkg.sv
+$ROOT/$FEEDER
+$ROOT/$RTL_DIR/dpd_tile_ft.sv
+$ROOT/$RTL_DIR/dpd_lane.sv
 feeder: dpd_feeder_mutant.sv $OUT/mutant/dpd_feeder_mutant.sv
 feedthrough: dpd_feeder_mutant.sv $OUT/mutant/dpd_feeder_mutant.sv
 lane: dpd_feeder_mutant.sv $OUT/mutant/dpd_feeder_mutant.sv
@@ -160,7 +165,7 @@ EOF
 run_cone() {
   local task=$1 bit=$2 label=$3 start status
   local files
-  files=$(for f in $RTL; do [ "$f" = rtl/dpd_tile.sv ] || [ "$f" = rtl/dpd_tile_ft.sv ] || [ "$f" = rtl/dpd_coef_bank.sv ] || [ "$f" = rtl/dpd_lane.sv ] || echo "$f"; done | tr '\n' ' ')
+  files=$(for f in $RTL; do case $(basename "$f") in dpd_tile.sv|dpd_tile_ft.sv|dpd_coef_bank.sv|dpd_lane.sv) ;; *) echo "$f" ;; esac; done | tr '\n' ' ')
   start=$(date +%s)
   echo "proof $task: $label"
   mkdir -p "$OUT/cone"
