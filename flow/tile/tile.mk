@@ -11,10 +11,11 @@ TILE_RTL ?= rtl/dpd_pkg.sv rtl/dpd_tile.sv rtl/dpd_tile_ft.sv rtl/dpd_coef_bank.
             rtl/dpd_lane.sv rtl/dpd_clock_gate.sv
 TILE_PERIOD_PS := 903
 
-# Outline: 1,064 sites wide. The first routed tile at 1,040 sites filled 58.8%
-# of its core once the clock tree, hold buffers and repairs were in, so the
-# width was set for 57.5% with the same cells.
-export TILE_WIDTH ?= 57.456
+# Outline at RTL freeze: 1,040 sites wide. The release 1.0 tile filled 58.8%
+# of that core once routed and was built 1,064 sites wide (57.456 um), which
+# releases 1.0 to 1.3 keep; the release 1.3 tile, 3,536 um2 of cells, fits
+# the freeze width.
+export TILE_WIDTH ?= 56.16
 export TILE_HEIGHT ?= 116.1
 
 # layers: signals up to M6, supply pins on the M6 straps

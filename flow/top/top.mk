@@ -24,7 +24,7 @@ TOP_PERIOD_PS := 903
 
 # Tile 0's west edge (um), which sets the top region's width. At 63.36 the
 # region is 58.536 um wide, and at 63.168, the outline at RTL freeze, 58.344.
-export TOP_TILE_ORIGIN_X ?= 63.36
+export TOP_TILE_ORIGIN_X ?= 63.168
 
 # layers: signals up to M7, M8 and M9 for the supply mesh
 export TOP_TOP_LAYER ?= M7
