@@ -9,6 +9,5 @@ set stage_out $::env(TILE_BUILD)/5_5_eco.odb
 set top_layer $::env(TILE_TOP_LAYER)
 set sdc $::env(TILE_SDC)
 set spef $::env(TILE_BUILD)/5_4_eco.spef
-set eco_log $::env(TILE_BUILD)/logs/6_5_eco.log
 source flow/common/route_access.tcl
 source flow/common/eco.tcl

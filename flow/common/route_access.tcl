@@ -3,16 +3,17 @@
 # The router can stop on a pin that it finds no access to (DRT-1231), on a
 # net that no repair touched. Wrap it, so that the ECO rips up every net of
 # that pin's cell and routes again, up to four times. The pins are read from
-# the stage's own log, which the caller names in eco_log.
+# the router's own messages, which a tee keeps, since the log file is not
+# yet flushed when the router stops (E37).
 rename detailed_route route_once
 proc detailed_route {args} {
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {![catch {route_once {*}$args} message]} {
+    utl::teeStringBegin
+    set failed [catch {route_once {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    set handle [open $::eco_log]
-    set log [read $handle]
-    close $handle
     set cells {}
     foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
       lappend cells [regsub {/[^/]*$} $pin {}]

@@ -6,6 +6,5 @@ set stage_out $::env(TILE_BUILD)/5_3_eco.odb
 set top_layer $::env(TILE_TOP_LAYER)
 set sdc $::env(TILE_SDC)
 set spef $::env(TILE_BUILD)/5_2_route.spef
-set eco_log $::env(TILE_BUILD)/logs/6_3_eco.log
 source flow/common/route_access.tcl
 source flow/common/eco.tcl

@@ -8,7 +8,6 @@ set spef $::env(TOP_BUILD)/6_2_route.spef
 set top_layer $::env(TOP_TOP_LAYER)
 set sdc $::env(TOP_FUNC_SDC)
 
-set eco_log $::env(ECO_LOG)
 source flow/common/route_access.tcl
 
 source flow/common/eco.tcl

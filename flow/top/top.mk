@@ -190,7 +190,7 @@ $(TOP_STAMPS)/eco: FORCE $(TOP_BUILD)/6_2_route.odb
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
 	$(TOP_ENV) EXTRACT_ODB=$(TOP_BUILD)/6_2_route.odb EXTRACT_SPEF=$(TOP_BUILD)/6_2_route.spef \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/6_3_extract.log flow/top/extract.tcl
-	$(TOP_ENV) ECO_LOG=$(TOP_LOGS)/6_3_eco.log ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	$(TOP_ENV) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/6_3_eco.log flow/top/eco.tcl
 
 $(TOP_STAMPS)/final: FORCE $(TOP_BUILD)/6_3_eco.odb
