@@ -1,7 +1,7 @@
 Abancay-DPD integration notes
 =============================
 
-Abancay-DPD is a hardened block of 562.752 x 122.88 um on ASAP7 that
+Abancay-DPD is a hardened block of 551.808 x 122.88 um on ASAP7 that
 predistorts one PAM4 lane. You place one copy per lane, with the lane's FEC
 encoder and monitor ADC on its west side and the transmitter along its north
 edge. The block contains eight copies of the tile ``dpd_tile`` and four kit
@@ -134,10 +134,15 @@ out of an SRAM, and the SRAMs' share of power and IR drop, is an estimate.
 Outline and pins
 ----------------
 
-The outline is fixed. The top's logic and SRAMs fill the west 58.536 um above a
-5.376 um clock corridor that runs along the whole south edge. Tile ``k`` stands
-at x = 63.36 + 62.4k um, y = 5.376 um, in orientation R0, and is 57.456 x
-116.1 um. The tiles' north edges lie 1.404 um below the block's north edge.
+The outline is the one fixed at RTL freeze. The top's logic and SRAMs fill the
+west 58.344 um above a 5.376 um clock corridor that runs along the whole south
+edge. Tile ``k`` stands at x = 63.168 + 61.056k um, y = 5.376 um, in
+orientation R0, and is 56.16 x 116.1 um. Releases 1.0 to 1.3 were built on a
+wider outline (die 562.752 x 122.88 um, tiles 57.456 um wide at
+x = 63.36 + 62.4k um), so a chip floorplan made for them must take the DAC
+pins from this release's LEF: they move west by 0.384 to 10.944 um, the most
+in tile 7.
+The tiles' north edges lie 1.404 um below the block's north edge.
 
 ==================  ======  ===========  ====================================================
 Edge                Layer   Pins         Ports, north to south or west to east

@@ -322,13 +322,13 @@ after scan swap and setup repair, the tile holds 3,649 um\ :sup:`2` of cells
 and taps, which filled 68% of the first planned width of 46.44 um.
 
 The clock tree and about 450 hold buffers still have to fit under the 58%
-target, and about 2 points of the core were kept for them: the first routed
-tile was 1,040 sites of 0.054 um wide (56.16 um). Once routed, with its tree,
-clock gates at their registers, hold buffers and repairs, that tile held
-3,815 um\ :sup:`2` of cells and taps, 58.8% of its core (run R12). The tile is
-therefore made 1,064 sites wide (57.456 um), which gives 3,815 / (57.456 x
-115.56) = 57.5% for the same cells. The tile is 57.456 x 116.1 um, and this
-outline is the one fixed at RTL freeze.
+target, and about 2 points of the core were kept for them: the tile is 1,040
+sites of 0.054 um wide (56.16 um), the width fixed at RTL freeze. The release
+1.0 tile held 3,815 um\ :sup:`2` of cells and taps once routed, 58.8% of this
+core (run R12), so releases 1.0 to 1.3 were built 1,064 sites wide
+(57.456 um). With the release 1.3 lane pipeline, which release 1.4 keeps,
+the routed tile holds 3,573 um\ :sup:`2` of cells and taps, 55.1% of this
+core (run R23r). The tile is 56.16 x 116.1 um.
 
 Top size
 ~~~~~~~~
@@ -336,10 +336,12 @@ Top size
 The top region holds the top's own placed cells (1,935 um\ :sup:`2`) and the
 four SRAMs (1,492 um\ :sup:`2`: 16.72 x 42, two of 8.36 x 42 and 14.63 x 6 um),
 3,427 um\ :sup:`2` in all. At 52% that needs 6,590 um\ :sup:`2`, or 56.1 um of
-width at 117.504 um. The region was first made 58.344 um wide, which gave 50.0%
-after placement, but the routed top with its tree, gate clones, port buffers and
-hold buffers filled 52.02% of it (run T5). The region is therefore 58.536 um
-wide, one grid step more. The first planned region of 50.28 um would have been
+width at 117.504 um. The region is 58.344 um wide, the width fixed at RTL
+freeze, which gave 50.0% after placement. The release 1.0 top with its tree,
+gate clones, port buffers and hold buffers filled 52.02% of it once routed
+(run T5), so releases 1.0 to 1.3 were built with a region one grid step
+wider (58.536 um). The release 1.4 top, laid out from its own synthesis, fits
+the 58.344 um region. The first planned region of 50.28 um would have been
 filled to 58.2%.
 Utilization counts the SRAMs as placed area and is measured over the top region.
 The corridor holds only clock buffers, repeaters and routing and is reported as
@@ -356,27 +358,27 @@ of the top in every tile.
 The tile pitch is the tile width plus a channel of at least 4.824 um, rounded
 up to the grid::
 
-    pitch = ceil((57.456 + 4.824) / 0.192) x 0.192 = 325 x 0.192 = 62.4 um
+    pitch = ceil((56.16 + 4.824) / 0.192) x 0.192 = 318 x 0.192 = 61.056 um
 
-The channels between tiles are then 62.4 - 57.456 = 4.944 um. Tile 0 sits one
-4.824 um channel east of the top region, at x = 58.536 + 4.824 = 63.36 um (330
-steps). Tile 7 ends at 63.36 + 7 x 62.4 + 57.456 = 557.616 um. The die width is
-that edge plus at least 5 um, rounded up to the grid (2,931 steps, 562.752 um),
-which leaves an east channel of 5.136 um. The die height is 640 steps
+The channels between tiles are then 61.056 - 56.16 = 4.896 um. Tile 0 sits one
+4.824 um channel east of the top region, at x = 58.344 + 4.824 = 63.168 um (329
+steps). Tile 7 ends at 63.168 + 7 x 61.056 + 56.16 = 546.72 um. The die width is
+that edge plus at least 5 um, rounded up to the grid (2,874 steps, 551.808 um),
+which leaves an east channel of 5.088 um. The die height is 640 steps
 (122.88 um), the corridor 28 steps (5.376 um), and the tiles' north edges are
 122.88 - 5.376 - 116.1 = 1.404 um below the die edge.
 
 =====================  =====================  ====================================================
 Region                 Size (um)              Place
 =====================  =====================  ====================================================
-Die                    562.752 x 122.88
-Clock corridor         562.752 x 5.376        South edge, full width
-Top region             58.536 x 117.504       West end, above the corridor
+Die                    551.808 x 122.88
+Clock corridor         551.808 x 5.376        South edge, full width
+Top region             58.344 x 117.504       West end, above the corridor
 Channel to tile 0      4.824                  Between the top region and tile 0
-Tile ``k``             57.456 x 116.1         Origin (63.36 + 62.4k, 5.376), orientation R0
-Channel                4.944                  Between tiles
-East channel           5.136                  East of tile 7, for the tail tie-back
-North strip            504.216 x 1.404        Above the channels and tiles, rows 451 to 454
+Tile ``k``             56.16 x 116.1          Origin (63.168 + 61.056k, 5.376), orientation R0
+Channel                4.896                  Between tiles
+East channel           5.088                  East of tile 7, for the tail tie-back
+North strip            493.464 x 1.404        Above the channels and tiles, rows 451 to 454
 =====================  =====================  ====================================================
 
 The SRAMs are placed in the west part of the top region and mirrored (MY), so
@@ -475,8 +477,8 @@ clock gate is an ICGx4 at the centre of its ten registers and drives them
 without a tree of its own, since the tool's trees under the gates cost two
 buffer levels. The tool's latency-balancing buffers are taken out. At the top
 (``flow/top/cts.tcl``) a BUFx12f repeater every 76 um carries the clock from the
-west edge to the root at x = 304.9 um. The root splits three times, at 124.8,
-62.4 and 31.2 um on either side, so each tile pin has three buffer levels and
+west edge to the root at x = 304.9 um. The root splits three times, at 122.112,
+61.056 and 30.528 um on either side, so each tile pin has three buffer levels and
 the same wire from the root. The top's branch leaves the third trunk repeater
 (x = 228.7 um) and returns west to x = 40 um through three repeaters. Every top
 clock gate with more than 16 registers is cloned, one clone for each group of
@@ -655,8 +657,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ac12566, whose tile and top are the ones routed
-and signed off here, together with the outline above (tile 57.456 x 116.1 um,
-die 562.752 x 122.88 um). From now on an RTL change needs a reason from a
+and signed off here, together with the outline above (tile 56.16 x 116.1 um,
+die 551.808 x 122.88 um). From now on an RTL change needs a reason from a
 report, a review or a failing test, and its commit names that reason. The
 scripts and constraints may still change to close the layout.
 

@@ -51,3 +51,10 @@ ifneq ($(TOP_BUILD),$(AD_TOP))
 $(AD_TOP_OUT) &: $(AD_SRC)/patched $(LP_TILE)/final.gds $(LP_TILE_VIEWS) FORCE
 	$(AD_TOP_MAKE) top-gds top-views
 endif
+
+# layout pictures of release 1.4, for the README and the run records
+.PHONY: pictures-adapt
+pictures-adapt: $(AD_TOP)/final.gds $(LP_TILE)/final.gds
+	$(PYTHON_EXE) flow/common/gds_picture.py $(LP_TILE)/final.gds runs/images/tile_adapt.png 300
+	$(PYTHON_EXE) flow/common/gds_picture.py $(AD_TOP)/final.gds runs/images/top_adapt.png 1600
+	cp $(AD_TOP)/reports/place.png runs/images/top_place.png
