@@ -18,8 +18,9 @@ DSP, on ASAP7 at 1.107 GHz. Its documents are:
   how release 1.2 takes some of it back by swapping cells, and how release
   1.3 implements the tile again for power.
 - `Release 1.0 <release.html>`_, `Release 1.1 <release_1_1.html>`_,
-  `Release 1.2 <release_1_2.html>`_ and `Release 1.3 <release_1_3.html>`_,
-  what each release holds, how to rebuild it and its results.
+  `Release 1.2 <release_1_2.html>`_, `Release 1.3 <release_1_3.html>`_ and
+  `Release 1.4 <release_1_4.html>`_, what each release holds, how to rebuild
+  it and its results.
 
 Measured results, with the run that gave each, are kept in the README and in
 the run table under ``runs/``.

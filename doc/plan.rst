@@ -340,8 +340,8 @@ width at 117.504 um. The region is 58.344 um wide, the width fixed at RTL
 freeze, which gave 50.0% after placement. The release 1.0 top with its tree,
 gate clones, port buffers and hold buffers filled 52.02% of it once routed
 (run T5), so releases 1.0 to 1.3 were built with a region one grid step
-wider (58.536 um). The release 1.4 top, laid out from its own synthesis, fits
-the 58.344 um region. The first planned region of 50.28 um would have been
+wider (58.536 um). The release 1.4 top, laid out from its own synthesis, fills 51.98% of the
+58.344 um region (run R23r). The first planned region of 50.28 um would have been
 filled to 58.2%.
 Utilization counts the SRAMs as placed area and is measured over the top region.
 The corridor holds only clock buffers, repeaters and routing and is reported as

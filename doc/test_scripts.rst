@@ -425,7 +425,11 @@ To run every proof::
 
 or some of them by name (``accept``, ``table``, ``squelch``). ``PROOF_OUT``
 selects the output folder (``build/proofs`` by default), with a log and the
-SymbiYosys folder of each task. The script prints each task's progress, ends
+SymbiYosys folder of each task, and ``PROOF_DESIGN`` the design file whose RTL
+is proved (the frozen ``design.json`` by default). ``make mutant-proofs-adapt``
+runs ``accept`` and ``table`` on release 1.4's RTL (``eco/adapt/design.json``),
+whose LMS engine they cover. On that RTL the whole set passes too, but the
+``lane`` step takes about half an hour on the release 1.3 lane (run P2). The script prints each task's progress, ends
 with a PASS or FAIL line, and returns 1 when a proof fails and 2 when one
 cannot run. An undecided proof or a time-out (30 minutes a task) fails.
 

@@ -15,6 +15,22 @@ abancay_dpd,setup_slack_ns,0.023313
 abancay_dpd,synth_cells,11180
 abancay_dpd,timed_endpoints,14762
 abancay_dpd,wire_length_um,93834.6
+abancay_dpd_adapt,bench_cycles,10061
+abancay_dpd_adapt,bench_latency_cycles,13
+abancay_dpd_adapt,bench_symbols_per_cycle,48
+abancay_dpd_adapt,cell_area_um2,2104.55
+abancay_dpd_adapt,core_area_um2,67785.2
+abancay_dpd_adapt,die_area_um2,67806.2
+abancay_dpd_adapt,excepted_endpoints,260
+abancay_dpd_adapt,exceptions,18
+abancay_dpd_adapt,hold_slack_ns,0.005784
+abancay_dpd_adapt,max_delays_ns,0.903
+abancay_dpd_adapt,period_ns,0.903
+abancay_dpd_adapt,power_mw,112.174
+abancay_dpd_adapt,setup_slack_ns,0.017831
+abancay_dpd_adapt,synth_cells,11198
+abancay_dpd_adapt,timed_endpoints,14754
+abancay_dpd_adapt,wire_length_um,93606.4
 abancay_dpd_lowpower,bench_cycles,10061
 abancay_dpd_lowpower,bench_latency_cycles,13
 abancay_dpd_lowpower,bench_symbols_per_cycle,48
@@ -78,6 +94,21 @@ dpd_tile,setup_slack_ns,0.010938
 dpd_tile,synth_cells,26798
 dpd_tile,timed_endpoints,12376
 dpd_tile,wire_length_um,160440
+dpd_tile_adapt,bench_cycles,10061
+dpd_tile_adapt,bench_latency_cycles,13
+dpd_tile_adapt,bench_symbols_per_cycle,48
+dpd_tile_adapt,cell_area_um2,3535.71
+dpd_tile_adapt,core_area_um2,6489.85
+dpd_tile_adapt,die_area_um2,6520.18
+dpd_tile_adapt,excepted_endpoints,0
+dpd_tile_adapt,exceptions,2
+dpd_tile_adapt,hold_slack_ns,0.01215
+dpd_tile_adapt,period_ns,0.903
+dpd_tile_adapt,power_mw,10.7062
+dpd_tile_adapt,setup_slack_ns,0.003503
+dpd_tile_adapt,synth_cells,25754
+dpd_tile_adapt,timed_endpoints,10608
+dpd_tile_adapt,wire_length_um,144478
 dpd_tile_lowpower,bench_cycles,10061
 dpd_tile_lowpower,bench_latency_cycles,13
 dpd_tile_lowpower,bench_symbols_per_cycle,48
