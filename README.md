@@ -161,7 +161,7 @@ mutants of release 1.4 at both levels through `signoff` on the patched copy
 of the sources, the equivalence proofs of the top's mutant survivors on that
 RTL, the tile flow through global placement with the floorplan and scan
 check (and one run of it that must fail), and the early sign-off runs of the
-tile on its placed database and of the top on its synthesized netlist. A clean clone of eb735b9, with an empty home and build folder and only the tools' variables kept, passed in 30 min 16 s while R23r's tile sign-off and top flow ran beside it (one run); its lock check had no locked copies beside it and compared nothing there.
+tile on its placed database and of the top on its synthesized netlist. A clean clone of 5e97bde, with an empty home and build folder and only the tools' variables kept, passed in 9 min 46 s with no other run on the machine (one run); eb735b9, which still proved mutant 12's lane step on release 1.4's lane, passed in 30 min 16 s beside R23r. Neither clone stood beside the locked copies, so their lock checks compared nothing.
 
 `make` builds release 1.4: the patched copy of the sources, the tile through
 the release 1.3 tile flow (`eco/lowpower`: synthesis, buffer removal,
