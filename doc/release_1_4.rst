@@ -99,7 +99,9 @@ The figures come from the clean rebuild R23r (layouts from the design files
 of 1687680, an empty build folder and home, ``NUM_THREADS=8``), judged by S69
 (tile) and S71 (top) with ``--record``, the own checks C16 and the flat
 timing F18. R23r stopped twice in the tile's first ECO round and resumed
-from that stage after fixes to the router wrapper (run records).
+from that stage after fixes to the router wrapper (run records), and its
+sign-off runs were separate commands, so release 1.4 is not signed off: the
+requirements ask for one ``make signoff`` run from a clean checkout.
 
 ==========================================  ==================  ==========================================
 Figure                                      Required            Release 1.4 (release 1.3)

@@ -44,13 +44,13 @@ sources. The release note is `doc/release_1_4.rst`.
 | Tile | 10.71 mW (S69) | 3,535.7 um2 | +3.5 ps, +12.2 ps | 55.1% of the core (C16) | S69 SIGNOFF PASS (27 passed) |
 | Top | 112.17 mW (S71) | 2,104.6 um2 own | +17.8 ps, +5.8 ps | west region 52.0% (3,559 of 6,847 um2) (C16) | S71 SIGNOFF PASS (29 passed) |
 
-The figures come from R23r, the clean rebuild of release 1.4: a fresh clone, an empty build folder and an empty home, `NUM_THREADS=8`, the layouts built from the design files of 1687680. The tile was judged at eb735b9, whose changes touch only the pending list, documents and a picture target, and the top at 79d9e5e, which also holds the bump feed points of the narrower die: S70, the top's first run, stopped on the old points. R23r stopped twice in the tile's first ECO round, on a pin without access (DRT-1231), and make resumed from that stage after each fix to the router wrapper; no stage was copied from another build. S69 (tile) and S71 (top) are its sign-off runs with `--record`, and C16 its own checks with the flat timing F18. `make signoff` has not been run on R23r as one command.
+The figures come from R23r, the clean rebuild of release 1.4: a fresh clone, an empty build folder and an empty home, `NUM_THREADS=8`, the layouts built from the design files of 1687680. The tile was judged at eb735b9, whose changes touch only the pending list, documents and a picture target, and the top at 79d9e5e, which also holds the bump feed points of the narrower die: S70, the top's first run, stopped on the old points. R23r stopped twice in the tile's first ECO round, on a pin without access (DRT-1231), and make resumed from that stage after each fix to the router wrapper; no stage was copied from another build. S69 (tile) and S71 (top) are its sign-off runs with `--record`, and C16 its own checks with the flat timing F18. Release 1.4 is not signed off: the requirements define sign-off as one `make signoff` run from a clean checkout, and R23r was resumed and judged by separate commands. No such run of release 1.4 has passed at this commit.
 
 ## Releases
 
 | Release | What it is | Built at | Tile sign-off | Top sign-off |
 |---|---|---|---|---|
-| 1.4 | LMS engine mended, outline of RTL freeze, both levels laid out again | 1687680 (R23r) | S69 SIGNOFF PASS (27 passed) | S71 SIGNOFF PASS (29 passed) |
+| 1.4 | LMS engine mended, outline of RTL freeze, both levels laid out again; not signed off (no single `make signoff` run has passed) | 1687680 (R23r) | S69 SIGNOFF PASS (27 passed), a separate run | S71 SIGNOFF PASS (29 passed), a separate run |
 | 1.3 | tile implemented again for power | 9a16388 (R22) | S55 PASS, 10.70 mW | S56 PASS, 112.10 mW |
 | 1.2 | power recovery by cell swaps | 9a16388 (R21, R22) | S41 PASS, 11.92 mW | S42 OPEN on its 120.0 mW power goal (121.89 mW) |
 | 1.1 | DAC polarity inversion, an ECO | 9a16388 (R20 to R22) | S27 PASS | S28 PASS |
@@ -97,7 +97,7 @@ on the SRAMs' typical-only views and are estimates.
 | DRC, LVS | sign-off | no marker beyond the stock blocks' rules, LVS clean, both levels | S69, S71 | clean | met |
 | Scan shift through every chain | every chain at its length | tile chains of 1,231 and 1,232, top chains of 1,284, 1,285 and 106, all 19 shift | C16 | all 19 pass | all pass |
 | Four-state reset | no unknown control output | 3 of 3 cases pass on the release 1.4 RTL | C16 | 3 of 3 | all pass |
-| Sign-off of every level from one clean rebuild | SIGNOFF PASS | R23r: tile SIGNOFF PASS (S69), top SIGNOFF PASS (S71), own checks all pass (C16) | S69, S71 | R22: PASS at both levels | met, in phases (Open) |
+| Sign-off of every level from one clean rebuild | SIGNOFF PASS | R23r: tile SIGNOFF PASS (S69), top SIGNOFF PASS (S71), own checks all pass (C16), but resumed twice and judged by separate commands | S69, S71 | R22: PASS at both levels | not met |
 
 Size is judged against the requirements' estimates: synthesis gives
 25,754 cells a tile against about 26,000, and 11,198 in the top
@@ -113,11 +113,11 @@ model, the self-checking testbench with coverage and mutants in CI, and the
 proofs of the top's mutant survivors; constraints for both levels and modes;
 the flow of both levels from synthesis to GDS with clock trees, timing ECOs,
 fill and hand-off views; releases 1.0 to 1.3 as signed off from R22 at
-9a16388; and release 1.4: the two LMS faults mended in its patch, with the specification, model, plan and review table (AD-1 to AD-6); the testbench's new checks, which fail on release 1.3's RTL and pass on release 1.4's; the outline of RTL freeze at both levels; and the clean rebuild R23r, with SIGNOFF PASS at both levels (S69, S71), every own check (C16) and the hand-off views in `build/handoff_1_4/`.
+9a16388; and release 1.4: the two LMS faults mended in its patch, with the specification, model, plan and review table (AD-1 to AD-6); the testbench's new checks, which fail on release 1.3's RTL and pass on release 1.4's; the outline of RTL freeze at both levels; and the clean rebuild R23r, whose separate sign-off runs gave SIGNOFF PASS at both levels (S69, S71), with every own check (C16) and the hand-off views in `build/handoff_1_4/`.
 
 Open:
 
-- R23r is one clean build folder but not one command. It stopped twice in the tile's first ECO round, on a pin without access (DRT-1231), and make resumed from that stage after each fix to the router wrapper (96efbd3, 1687680). Its sign-off runs, own checks and hand-off were run as their own commands, and `make signoff` has not been run on release 1.4 in one piece.
+- Release 1.4 is not signed off: no single `make signoff` run from a clean checkout has passed (`signoff/pending`). R23r is one clean build folder but not one command. It stopped twice in the tile's first ECO round, on a pin without access (DRT-1231), and make resumed from that stage after each fix to the router wrapper (96efbd3, 1687680). Its sign-off runs, own checks and hand-off were run as their own commands, and `make signoff` has not been run on release 1.4 in one piece.
 - The top fills 51.98% of its west region (3,559 of 6,847 um2), 1.4 um2 under the 52% target, so any later cell in the top region needs area from elsewhere.
 - Releases 1.0 to 1.3, as built at 9a16388, are on the wider outline and miss the locked die-area limits; their rows stand in `signoff/pending`. Release 1.2's top also stays SIGNOFF OPEN on its power (121.89 mW against 120.0 mW), as before.
 - Release 1.4 was first built on the wider outline (R23): its tile gave SIGNOFF OPEN on the die area alone (S69w), and its top run was stopped (S70w). That build is not shipped.
