@@ -12,15 +12,16 @@ in the Abancay-DPD plan. This page gives what you need to place, connect and
 time the block in the chip.
 
 The figures below come from the runs named in each table, which are listed in
-the Abancay-DPD run table. Release 1.3, the current release, is release 1.2
-with its tile implemented again for power (Abancay-DPD Release 1.3): each
-lane holds fewer pipeline registers, and the tile is synthesized, placed,
-clocked and routed again inside the same outline, pins and pin order. Its
-ports, pins, registers seen at the ports and function are release 1.2's,
-and the top's own cells and wires are release 1.2's. The figure tables below
-come from its clean rebuild R22, judged by ``make signoff``'s S65 (tile)
-and S66 (top), both SIGNOFF PASS with the figures of the recorded runs S55
-and S56, and its flat timing F17, as their header names them. Release 1.2 is release 1.1 with less power (Abancay-DPD Release 1.2):
+the Abancay-DPD run table. Release 1.4, the current release, mends the LMS
+engine (Abancay-DPD Release 1.4) and lays out both levels again on the
+outline of RTL freeze: the tile from release 1.3's sources and tile flow,
+the top from the synthesis of the patched sources. Its ports and pin order
+are release 1.3's; its DAC pins move west (Outline and pins). The
+figure tables below come from its clean rebuild R23r, judged by S69 (tile)
+and S71 (top), both SIGNOFF PASS, and its flat timing F18, as their header
+names them. Release 1.3 is release 1.2 with its tile implemented again for
+power (Abancay-DPD Release 1.3), built by the clean rebuild R22 (S65, S66,
+F17). Release 1.2 is release 1.1 with less power (Abancay-DPD Release 1.2):
 logic cells of the tile take cheaper twins of the same function in place,
 and the tile is routed again on its placement; its figures come from its
 clean rebuild R21 (S41, S42, F12). R21 rebuilt and signed off releases
@@ -36,8 +37,8 @@ listed at the end of this page.
 Hand-off views
 --------------
 
-``make`` builds both levels and collects their views in ``build/handoff/``,
-one folder for each level. Nothing under ``build/`` is committed, so every view
+``make`` builds both levels of release 1.4 and collects their views in
+``build/handoff_1_4/``, one folder for each level. Nothing under ``build/`` is committed, so every view
 comes from your own build of the commit that you take. A level's views are all
 written from its final routed database (``final.odb``), the one that its
 sign-off run reads.
@@ -305,26 +306,63 @@ Scan
 gate passes the clock, and the 19 chains shift at up to 100 MHz on ``clk`` and
 ``reg_clk``, which must both pulse. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``. The lengths are those of the routed levels, which the scan
-shift simulation shifted in runs C4, C6, C11 and C15. Release 1.1 added four
+shift simulation shifted in runs C4, C6, C11, C15 and C16. Release 1.1 added four
 flops to each tile's second chain and one to each of the top's ``clk``
 chains. Release 1.2 kept release 1.1's chains, and release 1.3's tile has
-447 registers fewer and chains of its own.
+447 registers fewer and chains of its own. Release 1.4 stitches both
+levels' chains again from their new layouts (C16): the tile's keep release
+1.3's lengths in a new order, and the top's ``clk`` chains are new.
 
-============  ===========  ===============================  ===========  ===========  ===========
-Chains        Clock        Flops                            Release 1.3  Release 1.1  Release 1.0
-============  ===========  ===============================  ===========  ===========  ===========
-``2k``        ``clk``      Tile ``k``                       1,231        1,453        1,453
-``2k+1``      ``clk``      Tile ``k``                       1,232        1,457        1,453
-16, 17        ``clk``      The top's ``clk`` flops          1,287        1,287        1,286
-18            ``reg_clk``  The top's ``reg_clk`` flops      106          106          106
-============  ===========  ===============================  ===========  ===========  ===========
+============  ===========  ===============================  ===========  ===========  ===========  ===========
+Chains        Clock        Flops                            Release 1.4  Release 1.3  Release 1.1  Release 1.0
+============  ===========  ===============================  ===========  ===========  ===========  ===========
+``2k``        ``clk``      Tile ``k``                       1,231        1,231        1,453        1,453
+``2k+1``      ``clk``      Tile ``k``                       1,232        1,232        1,457        1,453
+16            ``clk``      The top's ``clk`` flops          1,284        1,287        1,287        1,286
+17            ``clk``      The top's ``clk`` flops          1,285        1,287        1,287        1,286
+18            ``reg_clk``  The top's ``reg_clk`` flops      106          106          106          106
+============  ===========  ===============================  ===========  ===========  ===========  ===========
 
-A full load takes 1,457 shift cycles (14.6 us) in releases 1.1 and 1.2, and
-1,287 (12.9 us) in release 1.3. Shift leaves every register in
+A full load takes 1,457 shift cycles (14.6 us) in releases 1.1 and 1.2,
+1,287 (12.9 us) in release 1.3 and 1,285 (12.85 us) in release 1.4. Shift leaves every register in
 an arbitrary state, so assert both resets before functional use.
 
 Known limitations and open items
 --------------------------------
+
+``make handoff-adapt``, which ``make`` runs, collects release 1.4's views in
+``build/handoff_1_4/``, with the same names and kinds as release 1.0's and a
+manifest that names its sign-off runs. Both levels are new layouts and
+netlists, so take the views of both levels of release 1.4 together, and never
+mix them with views of an earlier release. Both levels' scan chains are
+stitched again (Scan), so generate the chip's scan patterns for the block
+again from release 1.4's netlists.
+
+The tile's LEF has the narrower outline and the same pins in the same order.
+Its Liberty arcs change at every port group, against release 1.3's tile as
+rebuilt in R23 (its sign-off figures equal R22's to the digit). At SS the
+symbol inputs' setup falls by up to 101.9 ps, the coefficient chain's by up
+to 109.0 ps and the scan inputs' by up to 8.0 ps, and the east neighbour
+inputs' rises by up to 64.3 ps. The symbol outputs' clock-to-output falls by
+up to 53.1 ps and the east neighbour outputs' by up to 19.6 ps; the
+coefficient chain's rises by up to 33.7 ps, the west neighbour outputs' by up
+to 37.8 ps, the reset chain's by up to 45.2 ps, the scan outputs' by up to
+28.1 ps and the DAC codes' by up to 18.1 ps (at FF the DAC codes' falls by
+up to 11.3 ps). The top's sign-off (S71) and the flat timing (F18) read
+the new views and netlist. ``runs/reports/adapt_tile_views.txt`` gives every
+port group at SS and FF. The tile's clock arrives at its registers 159.3 ps after its pin at
+SS on average (S69), against 157.9 ps in release 1.3 (S55), and its clock
+pin's tree arcs moved by under 8 ps (7.3 ps at SS, 5.0 ps at FF).
+
+Release 1.3's top views are not on the build machine (that top is release
+1.0's database with the ECOs of releases 1.1 to 1.3, built at 9a16388), so
+the top's arcs were not compared view to view. Under the same budgets, the
+slack that the top's sign-off left at each port group moved from S66 to S71
+as follows, setup at SS and hold at FF, in ps: symbols in +66.8 and -2.1,
+``sym_ready`` +1.3 and -2.7, loopback errors -6.7 and -0.9, DAC codes
++5.4 and -3.8, register port in +11.8 and +0.9, register port out -37.1 and
++2.1, scan in +19.8 and +5.9, scan out -5.9 and -4.7. The mean clock arrival
+at the top's own registers is 396.2 ps at SS, against 394.5 ps.
 
 Both levels of releases 1.0 and 1.1 are signed off in the clean rebuild R21
 (release 1.0: S37 and S39; release 1.1: S38 and S40), as they were in R20,
@@ -338,7 +376,7 @@ S57, the top by S56 (SIGNOFF PASS, 112.10 mW against 120.0 mW) and its
 judged all eight configurations again (S59 to S66) and ran the own checks
 of all four releases (C12 to C15).
 
-``make handoff-lowpower`` collects release 1.3's views in
+At commit 9a16388, ``make handoff-lowpower`` collects release 1.3's views in
 ``build/handoff_1_3/``, with the same names and kinds as release 1.0's and a
 manifest that names its sign-off runs. The chip must take the new tile GDS,
 LEF, Liberty, netlist and SPEF together with the new top GDS and Liberty,
@@ -366,11 +404,14 @@ Release 1.2 is not signed off at the top. Its tile passes in R21 (S41,
 121.89 mW against 120.0 mW (S42), which ``signoff/pending`` lists with its
 cause. Every other check of S42 and every own check (C10) passes.
 
-``make handoff-polarity`` and ``make handoff-recovery`` collect release 1.1's
-and release 1.2's views in ``build/handoff_1_1/`` and ``build/handoff_1_2/``,
+At commit 9a16388, ``make handoff-polarity`` and ``make handoff-recovery``
+collect release 1.1's and release 1.2's views in ``build/handoff_1_1/`` and ``build/handoff_1_2/``,
 with the same names and kinds as release 1.0's below and a manifest that
 names each release's sign-off runs. Take the views of the release that your
-chip uses, and never mix a tile of one release with a top of another.
+chip uses, and never mix a tile of one release with a top of another. At
+later commits the rules of releases 1.0 to 1.3 build on the outline of RTL
+freeze, which those releases don't have, so rebuild them at 9a16388 only
+(README).
 
 Release 1.2 changes the tile's Liberty views at its ports, because the tile
 was routed again. At SS the symbol inputs' setup rises by up to 27.4 ps and
