@@ -16,10 +16,10 @@ the Abancay-DPD run table. Release 1.4, the current release, mends the LMS
 engine (Abancay-DPD Release 1.4) and lays out both levels again on the
 outline of RTL freeze: the tile from release 1.3's sources and tile flow,
 the top from the synthesis of the patched sources. Its ports and pin order
-are release 1.3's; its DAC pins move west (Outline and pins). The
-figure tables below come from its clean rebuild R23r, judged by S69 (tile)
-and S71 (top), both SIGNOFF PASS, and its flat timing F18, as their header
-names them. Release 1.3 is release 1.2 with its tile implemented again for
+are release 1.3's; its DAC pins move west (Outline and pins). It is
+signed off by R24, one ``make signoff`` run from a clean checkout, and the
+figure tables below come from that run's S72 (tile) and S73 (top), both
+SIGNOFF PASS, and its flat timing F19, as their header names them. Release 1.3 is release 1.2 with its tile implemented again for
 power (Abancay-DPD Release 1.3), built by the clean rebuild R22 (S65, S66,
 F17). Release 1.2 is release 1.1 with less power (Abancay-DPD Release 1.2):
 logic cells of the tile take cheaper twins of the same function in place,
@@ -306,11 +306,11 @@ Scan
 gate passes the clock, and the 19 chains shift at up to 100 MHz on ``clk`` and
 ``reg_clk``, which must both pulse. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``. The lengths are those of the routed levels, which the scan
-shift simulation shifted in runs C4, C6, C11, C15 and C16. Release 1.1 added four
+shift simulation shifted in runs C4, C6, C11, C15, C16 and C17. Release 1.1 added four
 flops to each tile's second chain and one to each of the top's ``clk``
 chains. Release 1.2 kept release 1.1's chains, and release 1.3's tile has
 447 registers fewer and chains of its own. Release 1.4 stitches both
-levels' chains again from their new layouts (C16): the tile's keep release
+levels' chains again from their new layouts (C16, C17): the tile's keep release
 1.3's lengths in a new order, and the top's ``clk`` chains are new.
 
 ============  ===========  ===============================  ===========  ===========  ===========  ===========
@@ -348,16 +348,16 @@ up to 53.1 ps and the east neighbour outputs' by up to 19.6 ps; the
 coefficient chain's rises by up to 33.7 ps, the west neighbour outputs' by up
 to 37.8 ps, the reset chain's by up to 45.2 ps, the scan outputs' by up to
 28.1 ps and the DAC codes' by up to 18.1 ps (at FF the DAC codes' falls by
-up to 11.3 ps). The top's sign-off (S71) and the flat timing (F18) read
+up to 11.3 ps). The top's sign-off (S73) and the flat timing (F19) read
 the new views and netlist. ``runs/reports/adapt_tile_views.txt`` gives every
 port group at SS and FF. The tile's clock arrives at its registers 159.3 ps after its pin at
-SS on average (S69), against 157.9 ps in release 1.3 (S55), and its clock
+SS on average (S72), against 157.9 ps in release 1.3 (S55), and its clock
 pin's tree arcs moved by under 8 ps (7.3 ps at SS, 5.0 ps at FF).
 
 Release 1.3's top views are not on the build machine (that top is release
 1.0's database with the ECOs of releases 1.1 to 1.3, built at 9a16388), so
 the top's arcs were not compared view to view. Under the same budgets, the
-slack that the top's sign-off left at each port group moved from S66 to S71
+slack that the top's sign-off left at each port group moved from S66 to S73
 as follows, setup at SS and hold at FF, in ps: symbols in +66.8 and -2.1,
 ``sym_ready`` +1.3 and -2.7, loopback errors -6.7 and -0.9, DAC codes
 +5.4 and -3.8, register port in +11.8 and +0.9, register port out -37.1 and

@@ -95,38 +95,38 @@ Releases 1.0 to 1.3 are rebuilt at commit 9a16388.
 Results
 -------
 
-The figures come from the clean rebuild R23r (layouts from the design files
-of 1687680, an empty build folder and home, ``NUM_THREADS=8``), judged by S69
-(tile) and S71 (top) with ``--record``, the own checks C16 and the flat
-timing F18. R23r stopped twice in the tile's first ECO round and resumed
-from that stage after fixes to the router wrapper (run records), and its
-sign-off runs were separate commands, so release 1.4 is not signed off: the
-requirements ask for one ``make signoff`` run from a clean checkout.
+Release 1.4 is signed off by R24, one ``make signoff NUM_THREADS=8`` run of
+a clean checkout of 0ecad33 with an empty build folder and home, which built
+both levels to GDS, ECOs included, and exited 0 without a stop: S72 (tile)
+and S73 (top) SIGNOFF PASS, the own checks C17 and the flat timing F19 all
+pass. The figures come from those runs. Its layouts equal those of the
+earlier clean rebuild R23r byte for byte, and its figures equal R23r's
+(S69, S71, C16, F18).
 
 ==========================================  ==================  ==========================================
 Figure                                      Required            Release 1.4 (release 1.3)
 ==========================================  ==================  ==========================================
-Die                                         at most 67,807 um2  67,806.2 um2, S71 (69,151 um2)
-Tile outline                                at most 6,521 um2   6,520.2 um2, S69 (6,670.6 um2)
-Tile power on the workload at TT            at most 11.5 mW     10.71 mW, S69 (10.70 mW)
-Top power on the workload at TT             at most 120.0 mW    112.17 mW, S71 (112.10 mW)
-Tile cell area                              at most 3645.8 um2  3,535.7 um2, S69 (3,535.5 um2)
+Die                                         at most 67,807 um2  67,806.2 um2, S73 (69,151 um2)
+Tile outline                                at most 6,521 um2   6,520.2 um2, S72 (6,670.6 um2)
+Tile power on the workload at TT            at most 11.5 mW     10.71 mW, S72 (10.70 mW)
+Top power on the workload at TT             at most 120.0 mW    112.17 mW, S73 (112.10 mW)
+Tile cell area                              at most 3645.8 um2  3,535.7 um2, S72 (3,535.5 um2)
 Top's own cell area                         reported            2,104.6 um2 (2,096.6 um2)
-Tile sign-off                               SIGNOFF PASS        PASS (27 passed), S69
-Top sign-off                                SIGNOFF PASS        SIGNOFF PASS (29 passed), S71
+Tile sign-off                               SIGNOFF PASS        SIGNOFF PASS (28 passed), S72
+Top sign-off                                SIGNOFF PASS        SIGNOFF PASS (30 passed), S73
 Tile clock arrival at its registers, SS     reported            159.3 ps mean (157.9 ps)
 Clock-pin slew at TT, tile                  at most 60 ps       50.4 ps (52.0 ps)
 Setup at SS, tile and top                   at least 0 ps       +3.5 ps, +17.8 ps (+2.9, +17.0)
 Hold at FF, tile and top                    at least 0 ps       +12.2 ps, +5.8 ps (+12.0, +7.2)
 Port registers near their mean, top         45.15 ps            6.6 ps (11.1 ps)
-Flat timing, tile-to-tile paths             setup and hold met  setup +267.0 ps (SS), hold +112.7 ps (FF), F18 (+254.4, +125.9)
-Flat timing, all paths, both modes          setup and hold met  setup +3.5 ps (SS), hold +5.8 ps (FF), F18 (+2.9, +7.2)
-Clock insertion and skew, flat, SS          595 ps, 100 ps      436.7 ps (SS), 54.8 ps (SS), 40.6 ps (FF), F18 (450.1, 56.7)
-Tile utilization                            58%                 55.1%, C16 (53.8% of a wider core)
-Top utilization                             52%                 52.0% (51.98%), C16 (51.7% of a wider region)
+Flat timing, tile-to-tile paths             setup and hold met  setup +267.0 ps (SS), hold +112.7 ps (FF), F19 (+254.4, +125.9)
+Flat timing, all paths, both modes          setup and hold met  setup +3.5 ps (SS), hold +5.8 ps (FF), F19 (+2.9, +7.2)
+Clock insertion and skew, flat, SS          595 ps, 100 ps      436.7 ps (SS), 54.8 ps (SS), 40.6 ps (FF), F19 (450.1, 56.7)
+Tile utilization                            58%                 55.1%, C17 (53.8% of a wider core)
+Top utilization                             52%                 52.0% (51.98%), C17 (51.7% of a wider region)
 Static IR drop, tile and top                0.5% and 2.5%       0.30%, 2.21% (0.28%, 2.21%)
 Closed loop at MU 14, bench ``lms``         8 LSB, 2 LSB        table 5 LSB, linear taps 1 LSB
-Own checks                                  all pass            all pass, C16
+Own checks                                  all pass            all pass, C17
 ==========================================  ==================  ==========================================
 
 Figures on paths through the SRAMs rest on their typical-only views and are

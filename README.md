@@ -41,16 +41,16 @@ sources. The release note is `doc/release_1_4.rst`.
 
 | Level | Power at TT | Cell area | Setup at SS, hold at FF | Utilization | Sign-off |
 |---|---|---|---|---|---|
-| Tile | 10.71 mW (S69) | 3,535.7 um2 | +3.5 ps, +12.2 ps | 55.1% of the core (C16) | S69 SIGNOFF PASS (27 passed) |
-| Top | 112.17 mW (S71) | 2,104.6 um2 own | +17.8 ps, +5.8 ps | west region 52.0% (3,559 of 6,847 um2) (C16) | S71 SIGNOFF PASS (29 passed) |
+| Tile | 10.71 mW (S72) | 3,535.7 um2 | +3.5 ps, +12.2 ps | 55.1% of the core (C17) | S72 SIGNOFF PASS (28 passed) |
+| Top | 112.17 mW (S73) | 2,104.6 um2 own | +17.8 ps, +5.8 ps | west region 52.0% (3,559 of 6,847 um2) (C17) | S73 SIGNOFF PASS (30 passed) |
 
-The figures come from R23r, the clean rebuild of release 1.4: a fresh clone, an empty build folder and an empty home, `NUM_THREADS=8`, the layouts built from the design files of 1687680. The tile was judged at eb735b9, whose changes touch only the pending list, documents and a picture target, and the top at 79d9e5e, which also holds the bump feed points of the narrower die: S70, the top's first run, stopped on the old points. R23r stopped twice in the tile's first ECO round, on a pin without access (DRT-1231), and make resumed from that stage after each fix to the router wrapper; no stage was copied from another build. S69 (tile) and S71 (top) are its sign-off runs with `--record`, and C16 its own checks with the flat timing F18. Release 1.4 is not signed off: the requirements define sign-off as one `make signoff` run from a clean checkout, and R23r was resumed and judged by separate commands. No such run of release 1.4 has passed at this commit.
+Release 1.4 is signed off by R24: one `make signoff NUM_THREADS=8` run of a fresh clone of 0ecad33, with an empty build folder and an empty home, which built both levels from the sources to GDS, ECOs included, ran `signoff` on both and the own checks, collected the hand-off, and exited 0 after 3 h 44 min without a stop: S72 (tile) and S73 (top) SIGNOFF PASS, the own checks C17 and the flat timing F19 all pass. The figures above are R24's. Its layouts equal those of R23r, the earlier clean rebuild, byte for byte (final DEF and Liberty views of both levels), and its figures equal R23r's S69 and S71. Later commits change only documents and records.
 
 ## Releases
 
 | Release | What it is | Built at | Tile sign-off | Top sign-off |
 |---|---|---|---|---|
-| 1.4 | LMS engine mended, outline of RTL freeze, both levels laid out again; not signed off (no single `make signoff` run has passed) | 1687680 (R23r) | S69 SIGNOFF PASS (27 passed), a separate run | S71 SIGNOFF PASS (29 passed), a separate run |
+| 1.4 | LMS engine mended, outline of RTL freeze, both levels laid out again | 0ecad33 (R24, one `make signoff` run) | S72 SIGNOFF PASS (28 passed) | S73 SIGNOFF PASS (30 passed) |
 | 1.3 | tile implemented again for power | 9a16388 (R22) | S55 PASS, 10.70 mW | S56 PASS, 112.10 mW |
 | 1.2 | power recovery by cell swaps | 9a16388 (R21, R22) | S41 PASS, 11.92 mW | S42 OPEN on its 120.0 mW power goal (121.89 mW) |
 | 1.1 | DAC polarity inversion, an ECO | 9a16388 (R20 to R22) | S27 PASS | S28 PASS |
@@ -66,38 +66,38 @@ die-area limits.
 
 ## Targets and results
 
-Release 1.4's figures come from the clean rebuild R23r and the runs named in
-each row; release 1.3's from R22 (at 9a16388). Figures that cross an SRAM rest
+Release 1.4's figures come from R24, the `make signoff` run of 0ecad33, and the
+runs named in each row; release 1.3's from R22 (at 9a16388). Figures that cross an SRAM rest
 on the SRAMs' typical-only views and are estimates.
 
 | Target | Required | Release 1.4 | Run | Release 1.3 | State |
 |---|---|---|---|---|---|
-| Outline | fixed at RTL freeze: die 551.808 x 122.88 um, tile 56.16 x 116.1 um | die 67,806.2 um2, tile 6,520.2 um2 | S69, S71 | 69,151 and 6,670.6 um2 (wider outline) | met (restored) |
-| Power on the workload at TT, tile | at most 11.5 mW (release 1.3) | 10.71 mW | S69 | 10.70 mW | met |
-| Power on the workload at TT, top | at most 120.0 mW (release 1.3) | 112.17 mW (eight tiles at their own figure, SRAMs an estimate) | S71 | 112.10 mW | met |
-| Cell area, tile | at most 3,645.8 um2 (release 1.3) | 3,535.7 um2 | S69 | 3,535.5 um2 | met |
-| Throughput, latency | 48 symbols a cycle, constant, at most 18 cycles | 48.0, 13 cycles | S71 (bench `workload`) | same | met |
-| Bit-exact codes and LMS updates against the model and the specification | every code and every update | every bench run passes at each level | S69, S71 | same | met |
-| LMS adaptation in closed loop at MU 14 | table within 8 LSB, linear taps within 2 LSB, in 20 blocks | table within 5 LSB, linear taps within 1 LSB (bench `lms`) | S71 | table 64 LSB off (the fault) | met |
-| Line and branch coverage | 90% | tile 100% and 100%, top 98.5% and 97.2% | S69, S71 | tile 100%, top 98.5% and 97.6% | met |
-| Mutants | 26 of 30, 14 of 20 | tile 30 and 20, top 29 and 18; the same 3 top survivors, each proved harmless on release 1.4's RTL (P2) | S69, S71 | tile 30 and 20, top 29 and 18 | met |
-| Core clock, setup at SS | 903 ps, 27 ps uncertainty, 5% OCV | tile +3.5 ps, top +17.8 ps | S69, S71 | +2.9, +17.0 ps | met |
-| Hold at FF (and SS) | 8 ps uncertainty | tile +12.2 ps, top +5.8 ps | S69, S71 | +12.0, +7.2 ps | met |
-| Port registers near their mean | 45.15 ps (5% of the period) | top 6.6 ps, tile 17.4 ps | S71, S69 | 11.1, 14.5 ps | met |
-| Tile-to-tile and feeder-to-tile paths, flat | setup and hold at SS and FF | setup +267.0 ps (SS), hold +112.7 ps (FF) | F18 | +254.4, +125.9 ps | met |
-| Flat timing over all paths, both modes | setup and hold at SS and FF | setup +3.5 ps (SS), hold +5.8 ps (FF) | F18 | +2.9, +7.2 ps | met |
-| Clock insertion, flat | at most 595 ps | 436.7 ps (SS) | F18 | 450.1 ps | met |
-| Clock skew, flat | within 100 ps | 54.8 ps (SS), 40.6 ps (FF) | F18 | 56.7, 41.7 ps | met |
-| SLVT share | at most 25% of cells | top 0.2% (25 of 12,879), tile 4.2% (1,131 of 26,756) | C16 | top 0.2%, tile 4.6% | all pass |
-| Tile utilization | 58% | 55.1% of the core | C16 | 53.8% of a wider core | all pass |
-| Top utilization | 52% | west region 52.0% (51.98%, 3,559 of 6,847 um2) | C16 | 51.7% of a wider region | all pass |
-| Channels | at most 10 um | 4.896 um, east 5.088 um | C16 | 4.944, east 5.136 um | all pass |
-| Tile pin pairs aligned, tile-to-tile nets | within one track, under 15 um | 1,085 pairs at 0 tracks, longest tile-to-tile net 4.920 um | C16 | 1,085 pairs at 0 tracks, longest 4.968 um | all pass |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.30%, top 2.21% | S69, S71 | 0.28%, 2.21% | met |
-| DRC, LVS | sign-off | no marker beyond the stock blocks' rules, LVS clean, both levels | S69, S71 | clean | met |
-| Scan shift through every chain | every chain at its length | tile chains of 1,231 and 1,232, top chains of 1,284, 1,285 and 106, all 19 shift | C16 | all 19 pass | all pass |
-| Four-state reset | no unknown control output | 3 of 3 cases pass on the release 1.4 RTL | C16 | 3 of 3 | all pass |
-| Sign-off of every level from one clean rebuild | SIGNOFF PASS | R23r: tile SIGNOFF PASS (S69), top SIGNOFF PASS (S71), own checks all pass (C16), but resumed twice and judged by separate commands | S69, S71 | R22: PASS at both levels | not met |
+| Outline | fixed at RTL freeze: die 551.808 x 122.88 um, tile 56.16 x 116.1 um | die 67,806.2 um2, tile 6,520.2 um2 | S72, S73 | 69,151 and 6,670.6 um2 (wider outline) | met (restored) |
+| Power on the workload at TT, tile | at most 11.5 mW (release 1.3) | 10.71 mW | S72 | 10.70 mW | met |
+| Power on the workload at TT, top | at most 120.0 mW (release 1.3) | 112.17 mW (eight tiles at their own figure, SRAMs an estimate) | S73 | 112.10 mW | met |
+| Cell area, tile | at most 3,645.8 um2 (release 1.3) | 3,535.7 um2 | S72 | 3,535.5 um2 | met |
+| Throughput, latency | 48 symbols a cycle, constant, at most 18 cycles | 48.0, 13 cycles | S73 (bench `workload`) | same | met |
+| Bit-exact codes and LMS updates against the model and the specification | every code and every update | every bench run passes at each level | S72, S73 | same | met |
+| LMS adaptation in closed loop at MU 14 | table within 8 LSB, linear taps within 2 LSB, in 20 blocks | table within 5 LSB, linear taps within 1 LSB (bench `lms`) | S73 | table 64 LSB off (the fault) | met |
+| Line and branch coverage | 90% | tile 100% and 100%, top 98.5% and 97.2% | S72, S73 | tile 100%, top 98.5% and 97.6% | met |
+| Mutants | 26 of 30, 14 of 20 | tile 30 and 20, top 29 and 18; the same 3 top survivors, each proved harmless on release 1.4's RTL (P2) | S72, S73 | tile 30 and 20, top 29 and 18 | met |
+| Core clock, setup at SS | 903 ps, 27 ps uncertainty, 5% OCV | tile +3.5 ps, top +17.8 ps | S72, S73 | +2.9, +17.0 ps | met |
+| Hold at FF (and SS) | 8 ps uncertainty | tile +12.2 ps, top +5.8 ps | S72, S73 | +12.0, +7.2 ps | met |
+| Port registers near their mean | 45.15 ps (5% of the period) | top 6.6 ps, tile 17.4 ps | S73, S72 | 11.1, 14.5 ps | met |
+| Tile-to-tile and feeder-to-tile paths, flat | setup and hold at SS and FF | setup +267.0 ps (SS), hold +112.7 ps (FF) | F19 | +254.4, +125.9 ps | met |
+| Flat timing over all paths, both modes | setup and hold at SS and FF | setup +3.5 ps (SS), hold +5.8 ps (FF) | F19 | +2.9, +7.2 ps | met |
+| Clock insertion, flat | at most 595 ps | 436.7 ps (SS) | F19 | 450.1 ps | met |
+| Clock skew, flat | within 100 ps | 54.8 ps (SS), 40.6 ps (FF) | F19 | 56.7, 41.7 ps | met |
+| SLVT share | at most 25% of cells | top 0.2% (25 of 12,879), tile 4.2% (1,131 of 26,756) | C17 | top 0.2%, tile 4.6% | all pass |
+| Tile utilization | 58% | 55.1% of the core | C17 | 53.8% of a wider core | all pass |
+| Top utilization | 52% | west region 52.0% (51.98%, 3,559 of 6,847 um2) | C17 | 51.7% of a wider region | all pass |
+| Channels | at most 10 um | 4.896 um, east 5.088 um | C17 | 4.944, east 5.136 um | all pass |
+| Tile pin pairs aligned, tile-to-tile nets | within one track, under 15 um | 1,085 pairs at 0 tracks, longest tile-to-tile net 4.920 um | C17 | 1,085 pairs at 0 tracks, longest 4.968 um | all pass |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.30%, top 2.21% | S72, S73 | 0.28%, 2.21% | met |
+| DRC, LVS | sign-off | no marker beyond the stock blocks' rules, LVS clean, both levels | S72, S73 | clean | met |
+| Scan shift through every chain | every chain at its length | tile chains of 1,231 and 1,232, top chains of 1,284, 1,285 and 106, all 19 shift | C17 | all 19 pass | all pass |
+| Four-state reset | no unknown control output | 3 of 3 cases pass on the release 1.4 RTL | C17 | 3 of 3 | all pass |
+| Sign-off of every level from one clean rebuild | SIGNOFF PASS | R24, one `make signoff` run from a clean checkout, exit 0: tile SIGNOFF PASS (S72), top SIGNOFF PASS (S73), own checks all pass (C17) | R24 | R22: PASS at both levels | met |
 
 Size is judged against the requirements' estimates: synthesis gives
 25,754 cells a tile against about 26,000, and 11,198 in the top
@@ -113,11 +113,10 @@ model, the self-checking testbench with coverage and mutants in CI, and the
 proofs of the top's mutant survivors; constraints for both levels and modes;
 the flow of both levels from synthesis to GDS with clock trees, timing ECOs,
 fill and hand-off views; releases 1.0 to 1.3 as signed off from R22 at
-9a16388; and release 1.4: the two LMS faults mended in its patch, with the specification, model, plan and review table (AD-1 to AD-6); the testbench's new checks, which fail on release 1.3's RTL and pass on release 1.4's; the outline of RTL freeze at both levels; and the clean rebuild R23r, whose separate sign-off runs gave SIGNOFF PASS at both levels (S69, S71), with every own check (C16) and the hand-off views in `build/handoff_1_4/`.
+9a16388; and release 1.4: the two LMS faults mended in its patch, with the specification, model, plan and review table (AD-1 to AD-6); the testbench's new checks, which fail on release 1.3's RTL and pass on release 1.4's; the outline of RTL freeze at both levels; and its sign-off by R24, one `make signoff` run from a clean checkout of 0ecad33 that exited 0, with SIGNOFF PASS at both levels (S72, S73), every own check (C17) and the hand-off views in `build/handoff_1_4/`.
 
 Open:
 
-- Release 1.4 is not signed off: no single `make signoff` run from a clean checkout has passed (`signoff/pending`). R23r is one clean build folder but not one command. It stopped twice in the tile's first ECO round, on a pin without access (DRT-1231), and make resumed from that stage after each fix to the router wrapper (96efbd3, 1687680). Its sign-off runs, own checks and hand-off were run as their own commands, and `make signoff` has not been run on release 1.4 in one piece.
 - The top fills 51.98% of its west region (3,559 of 6,847 um2), 1.4 um2 under the 52% target, so any later cell in the top region needs area from elsewhere.
 - Releases 1.0 to 1.3, as built at 9a16388, are on the wider outline and miss the locked die-area limits; their rows stand in `signoff/pending`. Release 1.2's top also stays SIGNOFF OPEN on its power (121.89 mW against 120.0 mW), as before.
 - Release 1.4 was first built on the wider outline (R23): its tile gave SIGNOFF OPEN on the die area alone (S69w), and its top run was stopped (S70w). That build is not shipped.
@@ -135,7 +134,7 @@ These weaknesses and limits stand:
   million blocks of the model (design review).
 - The LMS vector cases are single blocks from reset; the carry across blocks
   is checked by the testbench's own prediction of chained blocks.
-- The tile keeps +3.5 ps of setup at SS (S69); its third ECO round repaired -9.8 ps with a 15 ps margin, and routing took most of the margin back.
+- The tile keeps +3.5 ps of setup at SS (S72); its third ECO round repaired -9.8 ps with a 15 ps margin, and routing took most of the margin back.
 - The two clock leaves that the tile's ECO splits sit outside the tree
   builder's balancing.
 - The SRAMs have typical-only views and no layout, so every figure on a path
@@ -172,7 +171,7 @@ manifest in `build/handoff_1_4/`. `make signoff` does that from a clean
 checkout, runs `signoff` on `dpd_tile_adapt` and then `abancay_dpd_adapt`
 and the project's own checks, and fails if any of them fails (their exit
 codes are in `build/status/`). A verdict of OPEN, whose open item the
-pending list names, exits with 0, so read the verdict lines too. R23r, the clean rebuild of release 1.4, ran its layouts from 12:32 to 15:40 on 15 cores at `NUM_THREADS=8`, with two stops in the tile's first ECO round (run records), and its two sign-off runs took 26 and about 35 minutes.
+pending list names, exits with 0, so read the verdict lines too. R24, the `make signoff` run of release 1.4, took 3 h 44 min on 15 cores at `NUM_THREADS=8` with nothing else but a CI trial beside it: the tile's layout and views 1 h 57 min, the top's 46 min beside the tile's sign-off (20 min), the top's sign-off 44 min (its DRC 43 min), the own checks 18 min, then the hand-off (run records).
 
 | Target | What it does |
 |---|---|
