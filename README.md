@@ -146,11 +146,14 @@ These weaknesses and limits stand:
 - Mutant 12's proof is in parts, with two steps argued in writing.
 - The flat script hides tile registers from `all_registers` while reading the
   SDC, to get the top's port reference.
+- Release 1.3's top views are not on the build machine, so the integration
+  notes give the change of the top's port slacks from release 1.3 to 1.4 in
+  place of a comparison of its Liberty arcs; the tile's arcs are compared.
 - The top's own LEF and Liberty are read by no sign-off run; only the pin
   check of the hand-off covers them.
-- The testbench's twelve runs took 52 s together in a sign-off run on the
-  loaded machine, over the sign-off command's 40 s guide, which it reports as
-  a note.
+- The testbench's twelve runs took 53 s and 47 s together in R24's sign-off
+  runs (S72, S73), over the sign-off command's 40 s guide, which it reports
+  as a note.
 
 ## Building and testing
 
@@ -160,7 +163,7 @@ mutants of release 1.4 at both levels through `signoff` on the patched copy
 of the sources, the equivalence proofs of the top's mutant survivors on that
 RTL, the tile flow through global placement with the floorplan and scan
 check (and one run of it that must fail), and the early sign-off runs of the
-tile on its placed database and of the top on its synthesized netlist. A clean clone of 5e97bde, with an empty home and build folder and only the tools' variables kept, passed in 9 min 46 s with no other run on the machine (one run); eb735b9, which still proved mutant 12's lane step on release 1.4's lane, passed in 30 min 16 s beside R23r. Neither clone stood beside the locked copies, so their lock checks compared nothing.
+tile on its placed database and of the top on its synthesized netlist. A clean clone of a7be0b7, with an empty home and build folder and the tools' variables kept, passed in 10 min 48 s (648 s) with no other run on the machine (one run); the later commit changes only README text. Neither that clone nor the one of 9da8d70 that passed in 736 s beside R24 stood beside the locked copies, so their lock checks compared nothing.
 
 `make` builds release 1.4: the patched copy of the sources, the tile through
 the release 1.3 tile flow (`eco/lowpower`: synthesis, buffer removal,
