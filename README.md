@@ -163,7 +163,7 @@ mutants of release 1.4 at both levels through `signoff` on the patched copy
 of the sources, the equivalence proofs of the top's mutant survivors on that
 RTL, the tile flow through global placement with the floorplan and scan
 check (and one run of it that must fail), and the early sign-off runs of the
-tile on its placed database and of the top on its synthesized netlist. A clean clone of a7be0b7, with an empty home and build folder and the tools' variables kept, passed in 10 min 48 s (648 s) with no other run on the machine (one run); the later commit changes only README text. Neither that clone nor the one of 9da8d70 that passed in 736 s beside R24 stood beside the locked copies, so their lock checks compared nothing.
+tile on its placed database and of the top on its synthesized netlist. A clean clone of a7be0b7, with an empty home and build folder and the tools' variables kept, passed in 10 min 48 s (648 s) with no other run on the machine (one run); the later commit changes only README text. A clone of 9da8d70 passed in 736 s beside R24. Both clones, like R24's, stood where the locked limits are found, and their lock checks passed (none of the 20 locked files missing or changed).
 
 `make` builds release 1.4: the patched copy of the sources, the tile through
 the release 1.3 tile flow (`eco/lowpower`: synthesis, buffer removal,
