@@ -64,6 +64,37 @@ function-adapt: $(AD_SRC)/patched
 	$(SIGNOFF) run signoff/dpd_tile_adapt.toml --only lock,design,bench,coverage,mutants --out build/ci/dpd_tile_adapt.function
 	$(SIGNOFF) run signoff/abancay_dpd_adapt.toml --only lock,design,bench,coverage,mutants --out build/ci/abancay_dpd_adapt.function
 
+# The top's bench at kernel memories 3 and 4, which the requirements allow
+# beside the 5 that the design uses (design review, DR-4): release 1.4's
+# patched copy with KERNEL_MEMORY set in its package and the LMS cases
+# written again by its model at that memory, all twelve runs. The change to
+# the LMS window in tests/cases/mutant_lms_past.txt shows only at these
+# memories, and the lms run at M = 3 must fail on it with exit code 1. The
+# three builds run side by side.
+MEMORY_BENCH := scripts/memory_bench.sh
+MEMORY_MUTANT := tests/cases/mutant_lms_past.txt
+
+.PHONY: function-memory function-memory-frozen
+function-memory: $(AD_SRC)/patched
+	@mkdir -p build/memory
+	$(MEMORY_BENCH) adapt 3 > build/memory/adapt_m3.txt 2>&1 & m3=$$!; \
+	$(MEMORY_BENCH) adapt 4 > build/memory/adapt_m4.txt 2>&1 & m4=$$!; \
+	MUTANT=$(MEMORY_MUTANT) $(MEMORY_BENCH) adapt 3 +test=lms > build/memory/adapt_m3_mutant.txt 2>&1 & mutant=$$!; \
+	s3=0; wait $$m3 || s3=$$?; s4=0; wait $$m4 || s4=$$?; smut=0; wait $$mutant || smut=$$?; \
+	cat build/memory/adapt_m3.txt build/memory/adapt_m4.txt build/memory/adapt_m3_mutant.txt; \
+	echo "function-memory: M = 3 exit $$s3, M = 4 exit $$s4, the LMS window change at M = 3 exit $$smut (must be 1)"; \
+	[ $$s3 -eq 0 ] && [ $$s4 -eq 0 ] && [ $$smut -eq 1 ]
+
+# The same bench runs on the frozen sources (release 1.0's RTL and bench), out of CI
+function-memory-frozen:
+	@mkdir -p build/memory
+	$(MEMORY_BENCH) frozen 3 > build/memory/frozen_m3.txt 2>&1 & m3=$$!; \
+	$(MEMORY_BENCH) frozen 4 > build/memory/frozen_m4.txt 2>&1 & m4=$$!; \
+	s3=0; wait $$m3 || s3=$$?; s4=0; wait $$m4 || s4=$$?; \
+	cat build/memory/frozen_m3.txt build/memory/frozen_m4.txt; \
+	echo "function-memory-frozen: M = 3 exit $$s3, M = 4 exit $$s4"; \
+	[ $$s3 -eq 0 ] && [ $$s4 -eq 0 ]
+
 # Constraints and taps of both levels before routing. CI places the tile
 # alone, so the top is judged on its synthesized netlist.
 .PHONY: early
@@ -131,7 +162,7 @@ mutant-proofs-adapt: $(AD_SRC)/patched
 	done
 
 .PHONY: ci
-ci: model-test function-adapt mutant-proofs mutant-proofs-adapt check-floorplan-adapt early-adapt
+ci: model-test function-adapt function-memory mutant-proofs mutant-proofs-adapt check-floorplan-adapt early-adapt
 	@echo "ci: all passed"
 
 # hand-off views of both levels; make alone builds release 1.4's

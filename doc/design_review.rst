@@ -63,8 +63,10 @@ author's own self-check, which is not part of the committed bench. Results are k
      - major
      - The window runs from ``x[n-max(3,M-1)]`` to ``x[n+3]``.
      - ``lms`` and ``replay`` against the model at the chosen ``M`` = 5, which
-       uses ``x[n-4]``. At ``M`` = 3 and 4 only the tile author's own
-       self-check has run.
+       uses ``x[n-4]``. ``make function-memory`` (CI) runs release 1.4's
+       twelve bench runs at ``M`` = 3 and 4 against the model at that
+       memory, and requires ``lms`` at ``M`` = 3 to fail when the window
+       keeps two past symbols in place of three.
    * - DR-5
      - The 64x28 SRAM has no reset, and the table sums were cleared only after
        an update. The first block after power-up, after a reset in mid-walk or

@@ -77,6 +77,26 @@ linear tap's remainder from the block that ran. Three checks are new:
 - ``broadcast`` holds blocks where ``MU`` rises and the cut of the carried
   bits changes the update, and fails if none does.
 
+Two rules keep the prediction exact at every kernel memory from 3 to 5:
+
+- A block whose matching updates give more than one set, because no word
+  under it tells them apart (a differing entry may meet only clamped codes),
+  keeps each of them, up to eight, with its linear sums. The next block's
+  updates are computed from each of them, and the update that explains the
+  next block settles the earlier set; a set read back settles it too. A set
+  copied from such a block by a register write or commit takes the first of
+  them.
+- At ``MU`` 1 the table does not round and the linear taps take the floor,
+  and every Volterra sum has the parity of the block's error sum, so a block
+  often has no entry that the rounding or the carried bits decide.
+  ``broadcast`` gives an ``MU`` value that has none after its sweep up to six
+  single blocks more, and still fails if none of them has one.
+
+``make function-memory`` (CI) runs the twelve runs at ``M`` = 3 and 4 on a
+copy with ``KERNEL_MEMORY`` set in the package and the LMS cases written by
+the model at that memory (test scripts, Testbench at kernel memories 3 and
+4).
+
 Rebuilding the release
 ----------------------
 

@@ -355,6 +355,49 @@ blocks repeated the same dropped COMMIT, so the run now stops once each ``MU``
 has had its block. Every block still gets a COMMIT write in its update, and
 the run fails if one does not.
 
+Testbench at kernel memories 3 and 4
+------------------------------------
+
+The requirements allow a kernel memory from 3 to 5, and the design uses 5.
+The LMS window runs from ``x[n-max(3,M-1)]`` to ``x[n+3]`` (design review,
+DR-4), so at ``M`` = 3 and 4 its depth comes from a constant that no run at
+``M`` = 5 reaches. ``scripts/memory_bench.sh RELEASE M`` copies the sources
+of a release to ``build/memory/RELEASE_mM`` (``adapt``: release 1.4's patched
+copy; ``frozen``: the frozen sources), sets ``KERNEL_MEMORY`` to ``M`` in the
+copy's package, has the copy's model write the vector cases at that memory,
+and builds and runs the bench there: the twelve runs of the release's design
+file, or the runs given. It compiles the bench at -O0, which builds the whole
+top in under two minutes against over five at Verilator's default, with the
+same function. It prints each run's result and time, and returns 0 when every
+run passes, 1 when one fails and 2 when the copy, the cases or the build
+cannot be made. ``MUTANT=FILE`` first changes one RTL line of the copy, as a
+file of ``file:``, ``old:`` and ``new:`` lines gives it, and must match that
+line exactly once.
+
+``make function-memory``, in CI, runs release 1.4 at ``M`` = 3 and at
+``M`` = 4, and the ``lms`` run at ``M`` = 3 with
+``tests/cases/mutant_lms_past.txt``, which keeps two past symbols in the
+window in place of three. That run must return 1, and the target fails
+otherwise. The three builds run side by side. ``make
+function-memory-frozen`` runs the frozen sources at both memories, out of
+CI.
+
+=========================================  ==========  ===================  ====
+Sources                                    ``M``       Result               Run
+=========================================  ==========  ===================  ====
+Release 1.4                                3, 4, 5     12 of 12 pass each   B8
+Release 1.4, window change                 3           6 of 12 fail         B8
+Frozen sources                             3, 4        12 of 12 pass each   B7
+Frozen sources, window change              3           7 of 12 fail         B7
+=========================================  ==========  ===================  ====
+
+With the window change, ``commits``, ``registers``, ``broadcast``, ``lms``,
+``lms_stop`` and ``walk_reset`` fail on both sources, and ``reg_reset`` on the
+frozen ones too: each runs an LMS block, and the linear sum of ``c[3]``,
+which needs ``x[n-3]``, then reads past the end of the window. The runs at
+``M`` = 5 in B8 are the twelve of release 1.4's design file; sign-off runs
+them too.
+
 Mutant proofs
 -------------
 

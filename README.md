@@ -44,7 +44,7 @@ sources. The release note is `doc/release_1_4.rst`.
 | Tile | 10.71 mW (S72) | 3,535.7 um2 | +3.5 ps, +12.2 ps | 55.1% of the core (C17) | S72 SIGNOFF PASS (28 passed) |
 | Top | 112.17 mW (S73) | 2,104.6 um2 own | +17.8 ps, +5.8 ps | west region 52.0% (3,559 of 6,847 um2) (C17) | S73 SIGNOFF PASS (30 passed) |
 
-Release 1.4 is signed off by R24: one `make signoff NUM_THREADS=8` run of a fresh clone of 0ecad33, with an empty build folder and an empty home, which built both levels from the sources to GDS, ECOs included, ran `signoff` on both and the own checks, collected the hand-off, and exited 0 after 3 h 44 min without a stop: S72 (tile) and S73 (top) SIGNOFF PASS, the own checks C17 and the flat timing F19 all pass. The figures above are R24's. Its layouts equal those of R23r, the earlier clean rebuild, byte for byte (final DEF and Liberty views of both levels), and its figures equal R23r's S69 and S71. Later commits change only documents and records.
+Release 1.4 is signed off by R24: one `make signoff NUM_THREADS=8` run of a fresh clone of 0ecad33, with an empty build folder and an empty home, which built both levels from the sources to GDS, ECOs included, ran `signoff` on both and the own checks, collected the hand-off, and exited 0 after 3 h 44 min without a stop: S72 (tile) and S73 (top) SIGNOFF PASS, the own checks C17 and the flat timing F19 all pass. The figures above are R24's. Its layouts equal those of R23r, the earlier clean rebuild, byte for byte (final DEF and Liberty views of both levels), and its figures equal R23r's S69 and S71. The design files are unchanged since 0ecad33. Later commits changed documents and records, and tests: the release 1.4 testbench in its patch now follows a block that leaves several possible sets and gives an `MU` value without a rounding-decided entry more blocks, and CI runs the bench at kernel memories 3 and 4 (`make function-memory`). S72 and S73 ran the bench of 0ecad33; the new bench passed bench, coverage and mutants through `signoff` in B9, and has not run at gate level.
 
 ## Releases
 
@@ -78,6 +78,7 @@ on the SRAMs' typical-only views and are estimates.
 | Cell area, tile | at most 3,645.8 um2 (release 1.3) | 3,535.7 um2 | S72 | 3,535.5 um2 | met |
 | Throughput, latency | 48 symbols a cycle, constant, at most 18 cycles | 48.0, 13 cycles | S73 (bench `workload`) | same | met |
 | Bit-exact codes and LMS updates against the model and the specification | every code and every update | every bench run passes at each level | S72, S73 | same | met |
+| LMS engine against the model at kernel memories 3, 4 and 5 | bench at each (design review, DR-4) | all twelve runs pass at each; the LMS window change that only 3 and 4 show fails 6 of 12 at 3 | B8, S73 | at 5 only | met |
 | LMS adaptation in closed loop at MU 14 | table within 8 LSB, linear taps within 2 LSB, in 20 blocks | table within 5 LSB, linear taps within 1 LSB (bench `lms`) | S73 | table 64 LSB off (the fault) | met |
 | Line and branch coverage | 90% | tile 100% and 100%, top 98.5% and 97.2% | S72, S73 | tile 100%, top 98.5% and 97.6% | met |
 | Mutants | 26 of 30, 14 of 20 | tile 30 and 20, top 29 and 18; the same 3 top survivors, each proved harmless on release 1.4's RTL (P2) | S72, S73 | tile 30 and 20, top 29 and 18 | met |
@@ -113,7 +114,7 @@ model, the self-checking testbench with coverage and mutants in CI, and the
 proofs of the top's mutant survivors; constraints for both levels and modes;
 the flow of both levels from synthesis to GDS with clock trees, timing ECOs,
 fill and hand-off views; releases 1.0 to 1.3 as signed off from R22 at
-9a16388; and release 1.4: the two LMS faults mended in its patch, with the specification, model, plan and review table (AD-1 to AD-6); the testbench's new checks, which fail on release 1.3's RTL and pass on release 1.4's; the outline of RTL freeze at both levels; and its sign-off by R24, one `make signoff` run from a clean checkout of 0ecad33 that exited 0, with SIGNOFF PASS at both levels (S72, S73), every own check (C17) and the hand-off views in `build/handoff_1_4/`.
+9a16388; and release 1.4: the two LMS faults mended in its patch, with the specification, model, plan and review table (AD-1 to AD-6); the testbench's new checks, which fail on release 1.3's RTL and pass on release 1.4's; the bench at kernel memories 3 and 4 in CI, with a change to the LMS window that only those memories show, which must fail; the outline of RTL freeze at both levels; and its sign-off by R24, one `make signoff` run from a clean checkout of 0ecad33 that exited 0, with SIGNOFF PASS at both levels (S72, S73), every own check (C17) and the hand-off views in `build/handoff_1_4/`.
 
 Open:
 
@@ -152,15 +153,28 @@ These weaknesses and limits stand:
 - The top's own LEF and Liberty are read by no sign-off run; only the pin
   check of the hand-off covers them.
 - The testbench's twelve runs took 53 s and 47 s together in R24's sign-off
-  runs (S72, S73), over the sign-off command's 40 s guide, which it reports
-  as a note.
+  runs (S72, S73), and 58 s and 57 s in B9 beside other runs, over the
+  sign-off command's 40 s guide, which it reports as a note.
+- Release 1.4's bench keeps at most eight possible sets of a block whose
+  words do not tell its updates apart, and a set copied from such a block by
+  a register write or commit takes the first of them. The frozen bench of
+  releases 1.0 to 1.3 still takes the first matching update of such a block;
+  it passed at kernel memories 3 and 4 (B7) and at 5 in sign-off.
+- CI runs kernel memories 3 and 4 on release 1.4 only, and of the window
+  change only the `lms` run; the frozen sources ran once (B7, `make
+  function-memory-frozen`), and all twelve runs of the window change once
+  (B8, 6 fail).
+- The release 1.4 bench as changed after R24 has not run on the gate
+  netlists: sign-off's gatesim needs a full build, and S72 and S73 ran it
+  with the bench of 0ecad33.
 
 ## Building and testing
 
 The test command is `make -j3 ci`, which `.ci/run` calls. It runs the model's
 tests (of the frozen model and of release 1.4's), the bench, coverage and
 mutants of release 1.4 at both levels through `signoff` on the patched copy
-of the sources, the equivalence proofs of the top's mutant survivors on that
+of the sources, release 1.4's bench at kernel memories 3 and 4 with one
+change to the LMS window that must fail (`make function-memory`), the equivalence proofs of the top's mutant survivors on that
 RTL, the tile flow through global placement with the floorplan and scan
 check (and one run of it that must fail), and the early sign-off runs of the
 tile on its placed database and of the top on its synthesized netlist. A clean clone of a7be0b7, with an empty home and build folder and the tools' variables kept, passed in 10 min 48 s (648 s) with no other run on the machine (one run); the later commit changes only README text. A clone of 9da8d70 passed in 736 s beside R24. Both clones, like R24's, stood where the locked limits are found, and their lock checks passed (none of the 20 locked files missing or changed).
@@ -181,6 +195,7 @@ pending list names, exits with 0, so read the verdict lines too. R24, the `make 
 | `make adapt-src`, `make adapt-tile`, `make adapt-top` | release 1.4's patched sources, its tile, and its top from synthesis to views |
 | `make signoff-tile-adapt`, `make signoff-top-adapt`, `make own-checks-adapt` | `signoff run` of one level, tile first, and the own checks |
 | `make function-adapt`, `make early-adapt`, `make check-floorplan-adapt` | bench, coverage and mutants; the early runs; the placed tile's floorplan and scan check |
+| `make function-memory`, `make function-memory-frozen` | the top's bench at kernel memories 3 and 4 on release 1.4 (CI, with the window change that must fail) and on the frozen sources |
 | `make mutant-proofs` | equivalence proofs of the top's three mutant survivors |
 | `make own-checks` | with `OWN_*` set by `own-checks-adapt`: floorplan and scan targets on the routed levels, alignment and net length, flat timing, scan shift and the four-state reset simulation |
 | `make handoff-adapt` | the hand-off views and manifest of release 1.4 |
@@ -202,7 +217,7 @@ Verilog, KLayout with its Python module, Python 3 with pytest (installed by
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, frozen at ac12566 |
 | `sim/` | simulation models of the clock-gate cell and of `fakeram7_64x28` |
-| `tb/`, `tests/` | the bench, the four-state reset bench, the model's tests and the vectors it generates |
+| `tb/`, `tests/` | the bench, the four-state reset bench, the model's tests, the vectors it generates and the window change of `function-memory` (`tests/cases/`) |
 | `model/` | the Python reference model |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis, floorplan, pins, grid, placement, clock trees, routing, ECO, fill, GDS and views by level |
@@ -210,7 +225,7 @@ Verilog, KLayout with its Python module, Python 3 with pytest (installed by
 | `eco/lowpower/` | release 1.3: the lane patch and the tile flow that release 1.4's tile uses |
 | `eco/polarity/`, `eco/recovery/` | releases 1.1 and 1.2: the polarity patch, which releases 1.3 and 1.4 build on, and the ECO scripts of both releases |
 | `proofs/` | the equivalence proofs of the top's mutant survivors |
-| `scripts/` | the project's own checks, the power breakdown, the integration tables, the clock what-if and the placed power estimate |
+| `scripts/` | the project's own checks, the bench at another kernel memory, the power breakdown, the integration tables, the clock what-if and the placed power estimate |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, plan, review tables, integration notes, test scripts, release notes |
 | `runs/` | run table, records, report excerpts, layout pictures and the sign-off record |
