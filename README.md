@@ -177,7 +177,7 @@ of the sources, release 1.4's bench at kernel memories 3 and 4 with one
 change to the LMS window that must fail (`make function-memory`), the equivalence proofs of the top's mutant survivors on that
 RTL, the tile flow through global placement with the floorplan and scan
 check (and one run of it that must fail), and the early sign-off runs of the
-tile on its placed database and of the top on its synthesized netlist. A clean clone of a7be0b7, with an empty home and build folder and the tools' variables kept, passed in 10 min 48 s (648 s) with no other run on the machine (one run); the later commit changes only README text. A clone of 9da8d70 passed in 736 s beside R24. Both clones, like R24's, stood where the locked limits are found, and their lock checks passed (none of the 20 locked files missing or changed).
+tile on its placed database and of the top on its synthesized netlist. A clean clone of 78698f6, with an empty home and build folder and the tools' variables kept, passed in 13 min 5 s (785 s) beside the first 13 minutes of R25, a `make signoff` run (one run). Before the kernel-memory runs, a clone of a7be0b7 passed in 648 s with nothing else running. The clones stood where the locked limits are found, and their lock checks passed (none of the 20 locked files missing or changed). Later commits change only documents and records.
 
 `make` builds release 1.4: the patched copy of the sources, the tile through
 the release 1.3 tile flow (`eco/lowpower`: synthesis, buffer removal,
