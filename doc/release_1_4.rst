@@ -121,7 +121,10 @@ both levels to GDS, ECOs included, and exited 0 without a stop: S72 (tile)
 and S73 (top) SIGNOFF PASS, the own checks C17 and the flat timing F19 all
 pass. The figures come from those runs. Its layouts equal those of the
 earlier clean rebuild R23r byte for byte, and its figures equal R23r's
-(S69, S71, C16, F18).
+(S69, S71, C16, F18). The testbench in the patch changed after R24 (Testbench, above),
+and R25, a second such run of a clean checkout of 78698f6, signed it off
+again with that bench, gate-level runs included: S74 and S75 SIGNOFF PASS,
+C18 and F20 pass, with every figure below equal to R24's.
 
 ==========================================  ==================  ==========================================
 Figure                                      Required            Release 1.4 (release 1.3)

@@ -44,7 +44,7 @@ sources. The release note is `doc/release_1_4.rst`.
 | Tile | 10.71 mW (S72) | 3,535.7 um2 | +3.5 ps, +12.2 ps | 55.1% of the core (C17) | S72 SIGNOFF PASS (28 passed) |
 | Top | 112.17 mW (S73) | 2,104.6 um2 own | +17.8 ps, +5.8 ps | west region 52.0% (3,559 of 6,847 um2) (C17) | S73 SIGNOFF PASS (30 passed) |
 
-Release 1.4 is signed off by R24: one `make signoff NUM_THREADS=8` run of a fresh clone of 0ecad33, with an empty build folder and an empty home, which built both levels from the sources to GDS, ECOs included, ran `signoff` on both and the own checks, collected the hand-off, and exited 0 after 3 h 44 min without a stop: S72 (tile) and S73 (top) SIGNOFF PASS, the own checks C17 and the flat timing F19 all pass. The figures above are R24's. Its layouts equal those of R23r, the earlier clean rebuild, byte for byte (final DEF and Liberty views of both levels), and its figures equal R23r's S69 and S71. The design files are unchanged since 0ecad33. Later commits changed documents and records, and tests: the release 1.4 testbench in its patch now follows a block that leaves several possible sets and gives an `MU` value without a rounding-decided entry more blocks, and CI runs the bench at kernel memories 3 and 4 (`make function-memory`). S72 and S73 ran the bench of 0ecad33; the new bench passed bench, coverage and mutants through `signoff` in B9, and has not run at gate level.
+Release 1.4 is signed off by R24: one `make signoff NUM_THREADS=8` run of a fresh clone of 0ecad33, with an empty build folder and an empty home, which built both levels from the sources to GDS, ECOs included, ran `signoff` on both and the own checks, collected the hand-off, and exited 0 after 3 h 44 min without a stop: S72 (tile) and S73 (top) SIGNOFF PASS, the own checks C17 and the flat timing F19 all pass. The figures above are R24's. Its layouts equal those of R23r, the earlier clean rebuild, byte for byte (final DEF and Liberty views of both levels), and its figures equal R23r's S69 and S71. The design files are unchanged since 0ecad33. Later commits changed documents and records, and tests: the release 1.4 testbench in its patch now follows a block that leaves several possible sets and gives an `MU` value without a rounding-decided entry more blocks, and CI runs the bench at kernel memories 3 and 4 (`make function-memory`). S72 and S73 ran the bench of 0ecad33. R25, one `make signoff NUM_THREADS=8` run of a fresh clone of 78698f6 with an empty build folder and home, exited 0 after 3 h 57 min: S74 (tile) and S75 (top) SIGNOFF PASS with the new bench, its gate-level runs included, the own checks C18 and flat timing F20 pass, and every figure above equals R24's (run records).
 
 ## Releases
 
@@ -78,7 +78,7 @@ on the SRAMs' typical-only views and are estimates.
 | Cell area, tile | at most 3,645.8 um2 (release 1.3) | 3,535.7 um2 | S72 | 3,535.5 um2 | met |
 | Throughput, latency | 48 symbols a cycle, constant, at most 18 cycles | 48.0, 13 cycles | S73 (bench `workload`) | same | met |
 | Bit-exact codes and LMS updates against the model and the specification | every code and every update | every bench run passes at each level | S72, S73 | same | met |
-| LMS engine against the model at kernel memories 3, 4 and 5 | bench at each (design review, DR-4) | all twelve runs pass at each; the LMS window change that only 3 and 4 show fails 6 of 12 at 3 | B8, S73 | at 5 only | met |
+| LMS engine against the model at kernel memories 3, 4 and 5 | bench at each (design review, DR-4) | all twelve runs pass at each; the LMS window change that only 3 and 4 show fails 6 of 12 at 3 | B8, S75 | at 5 only | met |
 | LMS adaptation in closed loop at MU 14 | table within 8 LSB, linear taps within 2 LSB, in 20 blocks | table within 5 LSB, linear taps within 1 LSB (bench `lms`) | S73 | table 64 LSB off (the fault) | met |
 | Line and branch coverage | 90% | tile 100% and 100%, top 98.5% and 97.2% | S72, S73 | tile 100%, top 98.5% and 97.6% | met |
 | Mutants | 26 of 30, 14 of 20 | tile 30 and 20, top 29 and 18; the same 3 top survivors, each proved harmless on release 1.4's RTL (P2) | S72, S73 | tile 30 and 20, top 29 and 18 | met |
@@ -164,9 +164,9 @@ These weaknesses and limits stand:
   change only the `lms` run; the frozen sources ran once (B7, `make
   function-memory-frozen`), and all twelve runs of the window change once
   (B8, 6 fail).
-- The release 1.4 bench as changed after R24 has not run on the gate
-  netlists: sign-off's gatesim needs a full build, and S72 and S73 ran it
-  with the bench of 0ecad33.
+- R24's databases were gone from the machine when R25 ran, so R25's
+  layouts were compared with R24's by their figures only, not byte for
+  byte.
 
 ## Building and testing
 
@@ -177,7 +177,7 @@ of the sources, release 1.4's bench at kernel memories 3 and 4 with one
 change to the LMS window that must fail (`make function-memory`), the equivalence proofs of the top's mutant survivors on that
 RTL, the tile flow through global placement with the floorplan and scan
 check (and one run of it that must fail), and the early sign-off runs of the
-tile on its placed database and of the top on its synthesized netlist. A clean clone of 78698f6, with an empty home and build folder and the tools' variables kept, passed in 13 min 5 s (785 s) beside the first 13 minutes of R25, a `make signoff` run (one run). Before the kernel-memory runs, a clone of a7be0b7 passed in 648 s with nothing else running. The clones stood where the locked limits are found, and their lock checks passed (none of the 20 locked files missing or changed). Later commits change only documents and records.
+tile on its placed database and of the top on its synthesized netlist. A clean clone of 78698f6, with an empty home and build folder and the tools' variables kept, passed in 13 min 5 s (785 s) beside the first 13 minutes of R25 (one run). Before the kernel-memory runs, a clone of a7be0b7 passed in 648 s with nothing else running. The clones stood where the locked limits are found, and their lock checks passed (none of the 20 locked files missing or changed). Later commits change only documents and records.
 
 `make` builds release 1.4: the patched copy of the sources, the tile through
 the release 1.3 tile flow (`eco/lowpower`: synthesis, buffer removal,
