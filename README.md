@@ -161,9 +161,9 @@ These weaknesses and limits stand:
   releases 1.0 to 1.3 still takes the first matching update of such a block;
   it passed at kernel memories 3 and 4 (B7) and at 5 in sign-off.
 - CI runs kernel memories 3 and 4 on release 1.4 only, and of the window
-  change only the `lms` run; the frozen sources ran once (B7, `make
-  function-memory-frozen`), and all twelve runs of the window change once
-  (B8, 6 fail).
+  change only the `lms` run; the frozen sources ran in B7 and once through `make
+  function-memory-frozen` at 96b4ff7 (12 of 12 at each memory), and all
+  twelve runs of the window change once (B8, 6 fail).
 - R24's databases were gone from the machine when R25 ran, so R25's
   layouts were compared with R24's by their figures only, not byte for
   byte.
